@@ -1,0 +1,147 @@
+==========================
+Mitosis-CRE design review
+==========================
+
+The architecture plan was reviewed against the requirements before any design
+work, by readers who took no part in it. Each fault was shown with a concrete
+failing case. Findings DR1 to DR9 come from that review. R1 to R4 come from a
+second review of the refined engine control, framing and register behaviour.
+Each fix is now part of the *Mitosis-CRE specification* and the
+*Mitosis-CRE interface*. The testbench runs are named by their ``test=``
+argument, and the flow items by the check that shows them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR1
+     - Medium
+     - With 8 lanes in back-to-back rounds, the next round's first sample is
+       accepted about 1,024 cycles before its first chain can correlate. A
+       round counted from its first sample then takes 33,792 cycles plus the
+       tail, which is over the 33,768-cycle limit.
+     - The round figure is measured on a round started from idle. Later
+       rounds are measured from one round's last word to the next one's and
+       must take exactly 256 * P * 32 cycles.
+     - test=workload
+   * - DR2
+     - High
+     - The engine is disabled while one chain is in pass 1 and the next one
+       waits. A table write a few cycles later was accepted, although the
+       correlator or DFT read that table for another 1,800 cycles, and the
+       write could meet a read on the same address. Enabling again during the
+       drain with a new BURST_LEN misframed the next burst.
+     - IDLE is reported on the ring. Tables are written only while the engine
+       is stopped and idle, and any other table access is refused with
+       error = 1 and TABLE_ERROR. The engine starts, and copies its
+       configuration, only from idle.
+     - test=disable, test=errors
+   * - DR3
+     - High
+     - Chain 31 ends one round and opens the next. The second burst's pass 0
+       fold rewrote taps 0 to 7 while the peak unit and the DFT were still
+       reading them for the first burst, so the first burst's results mixed
+       both bursts.
+     - Peak and DFT of a chain start after its last fold. A fold into a chain
+       waits while the back end still holds that chain's previous taps, and
+       the DFT waits while the chain still has results queued.
+     - test=random (both seeds, chains repeated with and without result
+       stalls)
+   * - DR4
+     - High
+     - A core reset after sample 199 of chain 7, with ENABLE still set, made
+       sample 200 the first sample of a new burst. All later bursts stayed
+       200 samples off.
+     - After a core reset the first start searches for a change of chain
+       index and counts the discarded samples in DISCARD_COUNT.
+     - test=core_reset, test=framing
+   * - DR5
+     - Medium
+     - A ring reset 10 ns after the ENABLE write cleared BURST_LEN while the
+       core's synchronized ENABLE was still high, so the core could copy 288
+       or a mix of old and new bits. A pending table request had the same
+       fault.
+     - The configuration fields and the request's address and data sit in
+       flops without reset. Only ENABLE and the request flag are reset. The
+       core checks BURST_LEN and WIN_OFFSET when it copies them.
+     - test=ring_reset, with the reset in each cycle of the ENABLE crossing and
+       of a table handshake, from a random start state
+   * - DR6
+     - Medium
+     - rst_n asserted 7 ns after an edge dropped cap_ready 4.5 ns before the
+       next edge, inside the front-end's setup window. A ring reset in
+       mid-cycle cleared part of ring_out_*, and the next ring stop could see
+       a spurious write.
+     - Each domain enters and leaves reset on a clock edge through a reset
+       synchronizer without asynchronous clear. Both clocks run during reset,
+       and port data fields have no reset.
+     - test=core_reset, test=ring_reset, test=both_resets
+   * - DR7
+     - Medium
+     - With a core 2,849 um wide, the south gap was 120 um for 126 pins, the
+       ring node with its register file, both clock roots and about 230 nets.
+       A utilization of 46 % taken from the synthesized netlist reads about
+       47.8 % once taps and repair buffers are placed.
+     - Scan pins moved to the west edge, and the register file and bridge to
+       the band. The gap is at least 180 um. Utilization is measured on the
+       placed database before clock tree synthesis, which gives a planned
+       core of 2,910 by 1,940 um.
+     - Floorplan check in CI, congestion map at global route
+   * - DR8
+     - Medium
+     - The macro address pins have a 0.04 ns slew limit that no buffer meets
+       at the slow corner (buf_16 gives 49 ps into 9 fF), and they lie on
+       three edges of each macro. A driver in the band fails the limit, and
+       the repair step stops.
+     - Each address bit is driven by a sky130_fd_sc_hd__clkinv_16 placed at
+       its pin, and the write mask is tied high. A pin is listed as a macro
+       pin exception only where a run shows that no cell meets it, with the
+       figure.
+     - Sign-off electrical check after routing
+   * - DR9
+     - Medium
+     - met4 straps planned across the whole core ran through the macros' met1
+       to met4 obstructions and shorted. With a strap pitch over about 40 um,
+       rows in the 60 um channels between macros got no strap.
+     - met4 straps stop at the macro halos, each channel holds at least one
+       met4 strap pair, and met5 runs over the macros with vias to their met4
+       rings.
+     - Sign-off grid, routing and ir checks after routing
+   * - R1
+     - High
+     - Every start discarded a whole burst while searching for a change of
+       chain, and a stream of one chain was never accepted.
+     - MODE.ALIGNED makes the first sample after a start sample 0. The search
+       runs only with ALIGNED = 0 or at the first start after a core reset.
+     - test=framing, test=workload
+   * - R2
+     - High
+     - After the front-end stopped in mid-burst, the ingress waited for the
+       rest of the burst, so the core never became idle. The engine could then
+       be neither disabled nor started again without a core reset.
+     - Clearing ENABLE stops the engine at once. The ingress stops accepting
+       samples in the next cycle and drops the unfinished burst, and complete
+       bursts drain.
+     - test=disable
+   * - R3
+     - Medium
+     - A CLEAR that arrived while a chain's passes were being folded took
+       effect between passes, so part of the burst's taps were still folded
+       into the old average.
+     - The fresh flag is copied into a flag for the whole burst at the pass 0
+       fold. A CLEAR in that cycle wins, and a later one applies to the
+       chain's next burst.
+     - test=clear
+   * - R4
+     - Medium
+     - The core could copy BURST_LEN, WIN_OFFSET or MODE in the same cycles
+       in which the ring changed them, because a write could land while the
+       synchronized ENABLE was high.
+     - The ring refuses a write to these fields while CTRL.ENABLE is 1, with
+       error = 1. The core copies them only under its synchronized ENABLE.
+     - test=errors

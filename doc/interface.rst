@@ -1,0 +1,573 @@
+======================
+Mitosis-CRE interface
+======================
+
+This document gives everything that you can observe at the ports and registers
+of ``mitosis_cre``. It is complete enough to verify the block from. The
+arithmetic behind the results, the clock crossings and the reset lengths are
+derived in the *Mitosis-CRE specification*.
+
+A transfer on a valid/ready port happens at a rising clock edge where valid and
+ready are both 1. Each output port is driven from a flop and changes only at a
+rising edge of its clock.
+
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 7 7 11 8 41
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - South
+     - Core clock, 80 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - South
+     - Core reset, active low, asynchronous
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - South
+     - Ring clock, 20 MHz, asynchronous to clk
+   * - ``ring_rst_n``
+     - in
+     - 1
+     -
+     - South
+     - Ring reset, active low, asynchronous
+   * - ``cap_valid``
+     - in
+     - 1
+     - clk
+     - West
+     - Capture sample offered
+   * - ``cap_ready``
+     - out
+     - 1
+     - clk
+     - West
+     - Capture sample accepted
+   * - ``cap_data``
+     - in
+     - 29
+     - clk
+     - West
+     - Capture sample
+   * - ``res_valid``
+     - out
+     - 1
+     - clk
+     - East
+     - Result word offered
+   * - ``res_ready``
+     - in
+     - 1
+     - clk
+     - East
+     - Result word accepted
+   * - ``res_data``
+     - out
+     - 32
+     - clk
+     - East
+     - Result word
+   * - ``res_index``
+     - out
+     - 9
+     - clk
+     - East
+     - Result index, chain * 16 + group
+   * - ``ring_in_valid``, ``ring_in_write``, ``ring_in_served``,
+       ``ring_in_error``
+     - in
+     - 1 each
+     - ring_clk
+     - South
+     - Incoming frame flags
+   * - ``ring_in_addr``
+     - in
+     - 16
+     - ring_clk
+     - South
+     - Incoming frame address
+   * - ``ring_in_data``
+     - in
+     - 32
+     - ring_clk
+     - South
+     - Incoming frame data
+   * - ``ring_out_valid``, ``ring_out_write``, ``ring_out_served``,
+       ``ring_out_error``
+     - out
+     - 1 each
+     - ring_clk
+     - South
+     - Outgoing frame flags
+   * - ``ring_out_addr``
+     - out
+     - 16
+     - ring_clk
+     - South
+     - Outgoing frame address
+   * - ``ring_out_data``
+     - out
+     - 32
+     - ring_clk
+     - South
+     - Outgoing frame data
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - West
+     - Scan shift enable, also the test enable of the clock gates
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - West
+     - Test mode, takes both resets straight from their pins
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - West
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - West
+     - Scan chain outputs, 0 in functional operation
+
+In functional operation scan_en and scan_mode must be held at 0.
+
+
+Normal operation
+================
+
+You bring the block up as follows:
+
+#. Release both resets after holding them for at least 8 ring_clk cycles with
+   both clocks running.
+#. Check that STATUS.CORE_RESET is 0 and STATUS.IDLE is 1.
+#. Write the reference sequences to REF_TABLE and the twiddles to TWIDDLE.
+#. Write BURST_LEN, WIN_OFFSET and MODE.
+#. Write CTRL with ENABLE = 1, and CLEAR = 1 if the averages must start over.
+#. Let the front-end replay the bursts and take the results from the result
+   port.
+
+To change the configuration or a table, write CTRL with ENABLE = 0, wait for
+CORE_STATUS to show RUNNING = 0 and IDLE = 1, make the changes and enable the
+engine again.
+
+
+Capture port
+============
+
+.. list-table:: cap_data
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Format
+   * - [28:24]
+     - chain
+     - Chain index, 0 to 31
+   * - [23:12]
+     - I
+     - Two's complement
+   * - [11:0]
+     - Q
+     - Two's complement
+
+The sender may raise and drop cap_valid at any time, so gaps between samples are
+allowed. cap_ready may fall while cap_valid is 1, and no transfer happens then.
+cap_ready is 0 while the core is in reset and while the engine is stopped. While
+the engine runs it is 1 unless both capture buffers are busy.
+
+Framing
+-------
+
+A burst is BURST_LEN consecutive accepted samples. The chain index of its first
+sample names the burst. A sample with another index sets CHAIN_ERROR and is
+still used as part of the burst. Each complete burst increments BURST_COUNT
+and gives one set of 16 result words. Chains may come in any order, and a chain
+may come twice in a row.
+
+At each start the ingress either takes the first sample as sample 0 or
+searches for a burst boundary:
+
+.. list-table:: Framing at start
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Condition
+     - First burst
+   * - MODE.ALIGNED = 1, and the engine has started before since the last core
+       reset
+     - The first sample accepted after the start is sample 0
+   * - MODE.ALIGNED = 0, or the first start after a core reset
+     - Samples are accepted and discarded until one has a chain index that
+       differs from the previous discarded sample. That sample is sample 0.
+       The first sample is always discarded.
+
+DISCARD_COUNT gives the number of discarded samples since the last start. A
+stream of one chain is not framed by the search, so it needs ALIGNED = 1 and
+a start that is not the first one after a core reset.
+
+When ENABLE is cleared, the ingress stops accepting samples within a few clk
+cycles, and the burst that it was filling is dropped without a result. Complete
+bursts still give their results.
+
+
+Result port
+===========
+
+.. list-table:: Result word
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Port and bits
+     - Field
+     - Meaning
+   * - res_data[31:16]
+     - gain
+     - Unsigned, about 1.6468 * \|Y\| / 256
+   * - res_data[15:0]
+     - phase
+     - A full turn is 65536
+   * - res_index[8:0]
+     - index
+     - chain * 16 + group
+
+Once res_valid is 1, it stays 1 with res_data and res_index stable until the
+transfer. The only exception is a core reset, which withdraws the word. A
+chain's 16 words are sent in group order 0 to 15, and chains are sent in the
+order in which their bursts complete the pipeline, which is the order in which
+they were captured. res_ready may be held low for any time. The stall then
+reaches back to the capture port, and no word is lost, repeated or reordered.
+The exact values are given in the *Mitosis-CRE specification*, section
+Arithmetic.
+
+
+Register ring
+=============
+
+Frames
+------
+
+The ring carries one frame per ring_clk cycle. Each frame that enters on
+ring_in_* leaves on ring_out_* one ring_clk cycle later, whether it is valid or
+not. The block never stalls the ring.
+
+A frame is for this block when valid = 1, served = 0 and addr[15:12] equals
+RING_ID. Any other frame leaves unchanged. The master sends new frames with
+served = 0 and error = 0.
+
+When the block serves a frame, it sets served = 1 and sets error to the answer.
+For a read, data carries the read value. For a write, data leaves unchanged.
+valid, write and addr always leave unchanged.
+
+Frames with addr[11:0] below 0x100 are served in the same pass. Higher
+addresses need the core, and the ring node holds one outstanding request to
+it. A frame for a core-side address is handled as follows:
+
+.. list-table:: Core-side frames
+   :header-rows: 1
+   :widths: 50 50
+
+   * - State of the ring node
+     - Outcome
+   * - The ring node sees the core in reset
+     - The frame is served with error = 1, and no request is started
+   * - Otherwise, a finished response is held for the same addr, the same write flag and,
+       for a write, the same data
+     - The frame is served with the held data and error, and the response is
+       dropped
+   * - Otherwise, no request is outstanding
+     - A request starts with this frame's address, write flag and data. A
+       response held for another frame is dropped. The frame leaves unserved.
+   * - Otherwise, a request is in flight
+     - The frame leaves unserved
+
+The master must send a frame that comes back valid and unserved again. A write
+is performed once for each request, when the request reaches the core.
+
+Registers
+---------
+
+Bits outside the listed fields must be written 0, and their read value is not
+specified. Addresses are word addresses in addr[11:0].
+
+.. list-table:: Ring-side registers
+   :header-rows: 1
+   :widths: 10 15 9 11 55
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - CTRL
+     - rw
+     - 0
+     - [0] ENABLE, [8] CLEAR, [9] ERR_CLEAR
+   * - 0x001
+     - STATUS
+     - ro
+     -
+     - [0] IDLE, [1] CORE_RESET, [2] REQ_BUSY
+   * - 0x002
+     - BURST_LEN
+     - rw
+     - none
+     - [9:0] burst length, legal 288 to 512
+   * - 0x003
+     - WIN_OFFSET
+     - rw
+     - none
+     - [7:0] window offset, legal 0 to BURST_LEN - 287
+   * - 0x004
+     - MODE
+     - rw
+     - none
+     - [1:0] REF_SEL, [7:4] CORR_SHIFT, [10:8] AVG_SHIFT, [12] ALIGNED
+
+.. list-table:: Ring-side fields
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Field
+     - Meaning
+   * - ENABLE
+     - 1 runs the engine. It takes bit 0 of each CTRL write, so write CLEAR
+       or ERR_CLEAR together with ENABLE = 1 to keep the engine running.
+   * - CLEAR
+     - Writing 1 marks all chains fresh and all peak entries invalid. Reads 0.
+   * - ERR_CLEAR
+     - Writing 1 clears CHAIN_ERROR, CONFIG_ERROR and TABLE_ERROR. Reads 0.
+   * - IDLE
+     - The core is idle, synchronized to ring_clk. Valid while CORE_RESET
+       is 0.
+   * - CORE_RESET
+     - The core is in reset, synchronized to ring_clk
+   * - REQ_BUSY
+     - A core request is outstanding
+   * - REF_SEL
+     - Reference sequence used by the correlator, 0 to 3
+   * - CORR_SHIFT
+     - Right shift of the correlator sums before saturation to 16 bits
+   * - AVG_SHIFT
+     - Right shift of the averaging difference, weight 2^-AVG_SHIFT
+   * - ALIGNED
+     - 1 takes the first sample after a start as sample 0
+
+BURST_LEN, WIN_OFFSET and MODE have no reset and read as unknown until written.
+The core copies them when the engine starts and checks the pair BURST_LEN and
+WIN_OFFSET then.
+
+.. list-table:: Core-side registers and tables
+   :header-rows: 1
+   :widths: 16 18 9 57
+
+   * - Addr
+     - Name
+     - Access
+     - Fields
+   * - 0x100
+     - CORE_STATUS
+     - ro
+     - [0] RUNNING, [1] IDLE, [2] CHAIN_ERROR, [3] CONFIG_ERROR,
+       [4] TABLE_ERROR
+   * - 0x101
+     - DISCARD_COUNT
+     - ro
+     - [15:0] samples discarded by the framing search since the last start,
+       saturating at 0xFFFF
+   * - 0x102
+     - BURST_COUNT
+     - ro
+     - [15:0] complete bursts since core reset, wrapping
+   * - 0x400 to 0x5FF
+     - REF_TABLE
+     - rw
+     - Sequence addr[8:7], word addr[6:0] holding samples 2w and 2w + 1
+   * - 0x800 to 0x9FF
+     - TWIDDLE
+     - rw
+     - Word g * 32 + t at addr[8:0]
+   * - 0xC00 to 0xC1F
+     - PEAK_TABLE
+     - ro
+     - Chain addr[4:0]: [31] valid, [12:8] tap, [7:0] frac
+
+CHAIN_ERROR, CONFIG_ERROR and TABLE_ERROR are sticky until ERR_CLEAR or core
+reset. After a core reset with ENABLE at 0, CORE_STATUS reads RUNNING = 0 and
+IDLE = 1 with no error set, and both counters read 0.
+
+.. list-table:: Table words
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Table
+     - Word
+   * - REF_TABLE
+     - [31:24] I and [23:16] Q of the odd sample, [15:8] I and [7:0] Q of the
+       even sample, all signed 8-bit
+   * - TWIDDLE
+     - [31:16] C and [15:0] S, signed 16-bit in Q1.14, W[g][t] = C + jS
+   * - PEAK_TABLE
+     - Strongest tap and its offset in 1/256 tap (signed, positive toward
+       higher taps). tap and frac are not specified while valid is 0.
+
+Error answers
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 14 30
+
+   * - Access
+     - error
+     - Effect
+   * - Any access not listed below
+     - 0
+     - Performed
+   * - Write to BURST_LEN, WIN_OFFSET or MODE while CTRL.ENABLE is 1
+     - 1
+     - Field unchanged
+   * - REF_TABLE or TWIDDLE read or write unless RUNNING = 0 and IDLE = 1
+     - 1
+     - Nothing changed, TABLE_ERROR set
+   * - Write to a read-only register or table
+     - 1
+     - Nothing changed
+   * - Address in the block's space that is not listed
+     - 1
+     - Nothing changed
+   * - Core-side address while the ring node sees the core in reset
+     - 1
+     - Nothing changed
+
+An unlisted or read-only address above 0x0FF may be answered in the frame's
+first pass or after the master sends it again. Which one is free.
+
+An illegal BURST_LEN and WIN_OFFSET pair is not refused at the write. It sets
+CONFIG_ERROR when the engine starts, and the engine stays stopped.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two core-side frames on the ring at once
+     - One is served first and the order is free. The other leaves unserved
+       until the node is free. If the second frame reaches the node after the
+       first frame's request has finished but before the first frame is sent
+       again, the held response is dropped, and the first frame's access is
+       repeated when it is sent again. A repeated write stores the same data
+       again, and a repeated read returns the current value. To avoid repeats,
+       keep one core-side frame in flight at a time.
+   * - Ring-side and core-side frames together
+     - Independent. Ring-side frames are served in their pass while a core
+       request is in flight.
+   * - Table write while the engine runs or drains
+     - Refused with error = 1 and TABLE_ERROR. The table and the result stream
+       are unchanged.
+   * - Table write in flight while ENABLE is set
+     - The write is either performed before the engine starts or refused with
+       TABLE_ERROR. Which one is free.
+   * - The two ports of each memory
+     - Do not meet on one address in one cycle, by construction. The ring's
+       table port is used only while the engine is stopped and idle.
+   * - Back-pressure on the result port
+     - The word is held. The pipeline stops behind it up to the capture port,
+       where cap_ready falls. Nothing is lost, and the round takes longer by
+       the stall.
+   * - A chain that comes twice in a row
+     - Both bursts are accepted. The second burst's folds wait until the first
+       burst's peak and DFT have read the taps, so the first burst's words are
+       computed from the first burst alone and sent first. The second burst's
+       words come from the average of both.
+   * - CLEAR while a chain is being folded
+     - Each burst is folded entirely fresh or entirely averaged. A burst whose
+       first fold starts after the CLEAR reaches the core is fresh. For a CLEAR
+       that reaches the core during a burst's folds, the next burst of that
+       chain is fresh. A peak entry written after the CLEAR is valid.
+   * - Configuration write while ENABLE is 1
+     - Refused with error = 1, field unchanged
+   * - Configuration write while ENABLE is 0 and the engine still drains
+     - Accepted. It takes effect at the next start.
+   * - ENABLE cleared and set again before the core is idle
+     - The engine stops, drains and starts again from idle with the new
+       configuration. A low time of one ring_clk cycle is always seen.
+
+
+Resets
+======
+
+Each reset pin must be held low for at least 8 ring_clk cycles (400 ns) with
+both clocks running. The two resets may overlap in any way. With scan_mode = 0,
+the block enters and leaves each reset on the second or third rising edge of
+the domain's clock after the pin changes.
+
+.. list-table:: Reset effects at the ports
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Port
+     - Core reset
+     - Ring reset
+   * - Capture port
+     - cap_ready is 0. Samples in the block are lost.
+     - Engine disabled. The burst being filled is dropped.
+   * - Result port
+     - res_valid is 0. The word on offer and the queued words are lost.
+     - Complete bursts still give their words.
+   * - Ring
+     - Frames pass. Core-side frames are served with error = 1.
+     - ring_out_valid is 0, so frames that pass the block are lost
+   * - Registers
+     - Ring-side registers keep their values
+     - CTRL is 0. Configuration fields keep their values.
+   * - Core state
+     - Counters and sticky errors cleared, all chains fresh, peak entries
+       invalid, tables kept
+     - Kept. The engine drains.
+
+A core-side request that is in flight when either reset starts is dropped. The
+access may or may not have been performed, and its frame is answered later as a
+new access. The master must also send again each frame that a ring reset lost,
+because the block gives no answer for it.
+
+Once the ring leaves reset, frames are handled normally from the next
+ring_clk edge. After the core leaves reset, core-side frames are still answered
+with error = 1 until STATUS.CORE_RESET reads 0, which takes up to 1 clk and 3
+ring_clk cycles. cap_ready rises only when the engine has started, a few clk
+cycles after the reset if ENABLE is set.
+
+Neither reset causes a CLEAR or ERR_CLEAR. A CLEAR or ERR_CLEAR written while
+the core is in reset, or in the last ring_clk cycle before a ring reset, may be
+lost, or may act in the first clk cycles after the reset.

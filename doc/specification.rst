@@ -1,0 +1,798 @@
+==========================
+Mitosis-CRE specification
+==========================
+
+Mitosis-CRE estimates the calibration response of each of the 32 transmit and
+receive chains of a massive-MIMO radio unit. The digital front-end replays one
+chain's captured burst at a time. The block correlates the burst with a known
+reference sequence at 32 tap offsets, averages the taps over rounds, finds the
+strongest tap with a sub-tap delay, and converts the taps to gain and phase at
+16 subcarrier groups. The results stream out over a valid/ready port, and the
+registers sit on a register ring that has a separate clock.
+
+The block is written in Verilog and implemented on sky130 (sky130_fd_sc_hd)
+with eight SRAM macros. The same RTL is synthesized for IHP SG13G2 as a
+reference netlist only. The ports, registers and answers that you can observe
+from outside are given in the *Mitosis-CRE interface* document. This document
+covers the design behind them.
+
+.. list-table:: Top-level parameters
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``LANES``
+     - 8
+     - Complex multiply-accumulate lanes in the correlator (6 to 12 allowed)
+   * - ``RING_ID``
+     - ``4'h0``
+     - Value of addr[15:12] that selects this block on the ring
+
+Throughout this document P = ceil(32 / LANES) is the number of correlator
+passes per chain (4 with 8 lanes).
+
+
+Data flow
+=========
+
+A burst is BURST_LEN samples of one chain (288 to 512). A round is 32 bursts,
+one per chain, in any order. The same chain may come twice in a row.
+
+.. list-table:: Units of the core domain
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Unit
+     - Module
+     - Job
+   * - Ingress
+     - ``ingress``
+     - Skid buffer on the capture port, framing, chain check, ping-pong
+       capture buffers
+   * - Correlator
+     - ``correlator``, ``corr_lane``
+     - Sequencer, reference fetch, sample window, LANES complex MAC lanes
+   * - Averager
+     - ``averager``
+     - Exponential average of 32 chains by 32 taps, fresh flags
+   * - DFT
+     - ``dft``
+     - 16 groups by 32 taps with two complex MACs, feeds the peak unit
+   * - CORDIC
+     - ``cordic``
+     - Gain and phase of each group
+   * - Peak
+     - ``peak_finder``
+     - Strongest tap, parabolic sub-tap delay, 32-entry peak table
+   * - Result
+     - ``result_stream``
+     - Result table, queue of finished chains, streamer with skid buffer
+   * - Registers
+     - ``ring_node``, ``reg_bridge``
+     - Ring stop and register file (ring_clk), engine control and table
+       access (clk)
+
+The ingress fills capture buffers 0 and 1 in turn. Sample n of a burst is
+written to address n. The chain index of the first sample names the burst. A
+sample with another index sets CHAIN_ERROR and is still stored as part of the
+burst. Each buffer is FREE, FILLING or FULL. When a buffer is full, the
+ingress moves to the other one and holds cap_ready low while that one is not
+free. The skid buffer takes the up to two samples that can arrive after
+cap_ready falls.
+
+The correlator takes full buffers in order. Each cycle it reads one sample
+through port 1 of the buffer and shifts its window of LANES samples by one. The
+reference sample of that cycle comes from port 1 of the selected reference
+memory and reaches the lanes through registered copies. The window of the next
+pass is preloaded through port 0 during the last cycles of the current pass,
+so a chain takes exactly 256 * P cycles and passes and chains follow each other
+with no idle cycle. At the end of a pass the lane sums move to an output
+register, scaled and saturated to 16 bits. The correlator releases a buffer
+after its last read of it. If the output register is still being folded when a
+pass ends, the correlator waits at the pass boundary. This only happens under
+result-port back-pressure.
+
+The averager folds each output register into the averages memories, one
+read-modify-write per tap on port 0, and then frees the register. A fold into
+chain c waits while chain c's previous taps are still waiting for, or being
+read by, the back end. After the last pass of a burst of chain c is folded, the
+averager hands chain c to the back end through a single pending slot.
+
+The DFT takes a pending chain only when that chain has no results still queued
+for output. It reads two taps and two twiddles per cycle, so a group takes 16
+cycles and a chain 256. The peak unit snoops the taps as the DFT reads them in
+group 0. The DFT hands one (YI, YQ) pair per group to the CORDIC, at least 16
+cycles apart, and the CORDIC finishes each pair within 16 cycles. The result unit writes slot c*16 + g, queues the
+chain once its 16 words are written (a queue of 32 chains), and streams a
+chain's words in group order. Chains are sent in the order they complete. A
+stalled result port holds the pipeline back to the capture port, and a slot is
+not overwritten before it is sent.
+
+
+Memories
+========
+
+Each memory sits behind a wrapper with two ports. Port 0 reads or writes and
+port 1 only reads. A request presented in cycle t is sampled by the macro at the
+next rising edge. Read data is captured by an output flop in the wrapper and is
+valid in cycle t+2 only, because the flop has no enable. The units do not write
+and read one address in the same cycle.
+
+.. list-table:: Memory instances
+   :header-rows: 1
+   :widths: 24 14 32 30
+
+   * - Instance
+     - Shape
+     - Port 0
+     - Port 1
+   * - ``u_cap_mem0``, ``u_cap_mem1``
+     - 512x32
+     - Ingress writes, correlator preload reads
+     - Correlator stream reads
+   * - ``u_ref_mem0``, ``u_ref_mem1``
+     - 256x32
+     - Ring table access
+     - Correlator reference reads
+   * - ``u_avg_mem0``, ``u_avg_mem1``
+     - 512x32
+     - Averager read-modify-write
+     - DFT reads
+   * - ``u_twiddle_mem``
+     - 512x32
+     - Ring table access, or DFT even-tap reads
+     - DFT odd-tap reads
+   * - ``u_result_mem``
+     - 512x32
+     - Result writes
+     - Streamer reads
+
+On sky130 the wrappers hold sky130_sram_2kbyte_1rw1r_32x512_8 and
+sky130_sram_1kbyte_1rw1r_32x256_8. On IHP they hold
+RM_IHPSG13_2P_512x32_c2_bm_bist and RM_IHPSG13_2P_256x32_c2_bm_bist with port A
+as port 0 and port B as port 1. Writes are full words, so the byte and bit
+masks are tied to all ones. Port 0 of the twiddle memory belongs to the ring
+only while the engine is stopped and idle. At all other times, including the
+drain after a disable, it belongs to the DFT.
+
+Each sky130 address pin (addr0 and addr1) has a 0.04 ns slew limit. The wrapper
+drives each such bit through a separate sky130_fd_sc_hd__clkinv_16
+(``u_addr0_drv_<i>``, ``u_addr1_drv_<i>``) from the inverted address, and the
+floorplan places each inverter at its pin.
+
+.. list-table:: Word layouts
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - Memory
+     - Address
+     - Bits
+   * - Capture
+     - Sample n at n
+     - [23:12] I, [11:0] Q, [31:24] zero
+   * - Reference
+     - Sequence s in ``u_ref_mem<s[1]>`` at {s[0], n[7:1]}
+     - Even sample in [15:0], odd in [31:16], I in the upper byte of each
+       half, Q in the lower
+   * - Averages
+     - Chain c, tap t in ``u_avg_mem<t[0]>`` at c*16 + t[4:1]
+     - [31:16] I, [15:0] Q
+   * - Twiddle
+     - g*32 + t
+     - [31:16] C, [15:0] S, with W[g][t] = C + jS
+   * - Result
+     - c*16 + g
+     - [31:16] gain, [15:0] phase
+
+The reference and twiddle tables are written over the ring while the engine is
+stopped and idle. The memories are not cleared by either reset, so you must
+load both tables after power-up.
+
+
+Arithmetic
+==========
+
+The RTL and the reference model follow this arithmetic bit for bit. In the
+listings ``>>>`` is an arithmetic shift right (rounding toward minus infinity),
+and ``sat16`` and ``sat24`` clamp to the signed 16-bit and 24-bit ranges.
+
+Correlation
+-----------
+
+For a burst of chain c with W = WIN_OFFSET, s = REF_SEL and CS = CORR_SHIFT,
+x[n] is capture sample n (12-bit I and Q) and r[n] is sample n of reference
+sequence s (8-bit I and Q)::
+
+   for t in 0..31:
+     accI[t] = sum over n = 0..255 of ( xI[W+n+t]*rI[n] + xQ[W+n+t]*rQ[n] )
+     accQ[t] = sum over n = 0..255 of ( xQ[W+n+t]*rI[n] - xI[W+n+t]*rQ[n] )
+     tapI[t] = sat16(accI[t] >>> CS)
+     tapQ[t] = sat16(accQ[t] >>> CS)
+
+The accumulators are 30-bit signed. Pass p (0 to P-1) computes tap
+t = p*LANES + k in lane k, and taps above 31 are dropped. The last sample read
+is x[W+286], which is why WIN_OFFSET may not exceed BURST_LEN - 287.
+
+Averaging
+---------
+
+Each component is averaged separately, with AS = AVG_SHIFT and a 17-bit
+difference::
+
+   fresh burst:  avg[c][t] = tap[t]
+   otherwise:    avg[c][t] = avg[c][t] + ((tap[t] - avg[c][t]) >>> AS)
+
+Each chain has a fresh flag in flops, set by core reset and by CLEAR. When the
+averager folds pass 0 of a burst of chain c, it copies fresh[c] into a flag
+that governs all passes of that burst, and it clears fresh[c]. A CLEAR in that
+same cycle wins and leaves fresh[c] set. A CLEAR that arrives later applies to
+the chain's next burst. All taps of a burst are therefore folded the same way.
+
+DFT
+---
+
+For chain c and group g (0 to 15), with h[t] = avg[c][t]::
+
+   XI[g] = sum over t of ( hI[t]*C[g][t] - hQ[t]*S[g][t] )
+   XQ[g] = sum over t of ( hI[t]*S[g][t] + hQ[t]*C[g][t] )
+   YI = sat24(XI >>> 14)
+   YQ = sat24(XQ >>> 14)
+
+The accumulators are 38-bit signed. The shift by 14 expects twiddles in Q1.14,
+where 16384 stands for 1.0.
+
+CORDIC
+------
+
+The CORDIC works in vectoring mode on 26-bit signed x and y and a 16-bit z that
+wraps. Both right-hand sides of an iteration use the old x and y::
+
+   if YI < 0:  x = -YI, y = -YQ, z = 0x8000
+   else:       x = YI,  y = YQ,  z = 0
+   for i in 0..15:
+     if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + ATAN[i]
+     else:       x, y, z = x - (y >>> i), y + (x >>> i), z - ATAN[i]
+   gain  = min(x >>> 8, 65535)
+   phase = z mod 65536
+
+   ATAN = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0
+
+ATAN[i] is round(atan(2^-i) / 2 pi * 65536). The gain word is therefore about
+1.6468 * \|Y\| / 256, and a full turn of phase is 65536.
+
+Peak
+----
+
+The peak unit works on the same averaged taps, as the DFT reads them in
+group 0::
+
+   p[t] = hI[t]^2 + hQ[t]^2                  (32-bit unsigned)
+   k    = lowest t with the largest p[t]
+   if k == 0 or k == 31:  frac = 0
+   else:
+     num = p[k+1] - p[k-1]
+     den = 2*p[k] - p[k-1] - p[k+1]
+     if den == 0:  frac = 0
+     else:
+       q    = floor(|num| * 128 / den)        (0 to 128, restoring divider)
+       frac = min(q, 127) if num >= 0 else -q
+
+frac is the sub-tap delay in 1/256 of a tap, positive toward higher taps. The
+entry of chain c holds {valid, k, frac}. Core reset and CLEAR mark all entries
+invalid.
+
+
+Engine control
+==============
+
+The engine is controlled from the core domain by a ``running`` flop, which is
+cleared by core reset.
+
+The engine starts when it is not running, the synchronized ENABLE is 1 and the
+core is idle. At start the core copies BURST_LEN, WIN_OFFSET and MODE into its
+flops and checks that 288 <= BURST_LEN <= 512 and
+WIN_OFFSET <= BURST_LEN - 287. With legal values the engine runs and the
+ingress gets a one-cycle ``start`` pulse. With illegal values CONFIG_ERROR is
+set and the engine stays stopped. You must then clear ENABLE, correct the
+fields and set ENABLE again.
+
+The core is idle when the ingress holds no partly or fully captured burst, the
+correlator, averager, peak unit, DFT and CORDIC have no work, and the result
+queue is empty.
+
+Framing
+-------
+
+The front-end may have been stopped in mid-burst, so the block cannot assume
+that the first sample after a start opens a burst. A flag ``search_forced`` is
+set by core reset and cleared at each start. The ingress starts in search mode
+when MODE.ALIGNED is 0 or ``search_forced`` is 1. In search mode it discards
+samples until a sample's chain index differs from that of the previous
+discarded sample, and it takes that sample as sample 0 of a burst. The first
+sample after a start is always discarded in search mode. DISCARD_COUNT counts
+the discarded samples and is cleared at each start. With ALIGNED = 1 and
+``search_forced`` = 0, the first sample after start is sample 0.
+
+Note that a stream of one chain does not change its index, so the search does
+not end on it. Such a stream is accepted only with ALIGNED = 1, and not at the
+first start after a core reset. To recover, clear ENABLE, set it again, and
+let the front-end start its replay at a burst boundary.
+
+Disable
+-------
+
+When the engine is running and the synchronized ENABLE falls to 0, ``running``
+is cleared. The ingress stops accepting samples in the next cycle and drops the
+unfinished burst, which is not correlated. Complete bursts drain through the
+pipeline, and the core then reports idle.
+
+Configuration writes
+--------------------
+
+The core copies the configuration fields only at start, while its synchronized
+ENABLE is 1. The ring therefore refuses a write to
+BURST_LEN, WIN_OFFSET or MODE while CTRL.ENABLE is 1, so the fields are stable
+whenever the core may sample them. A write while ENABLE is 0 and the engine
+still drains is accepted and takes effect at the next start.
+
+
+Register map
+============
+
+The register file sits in the ring_clk domain, and the core-side addresses are
+reached through a request handshake with the core. Fields, reset values and
+error answers are given in the *Mitosis-CRE interface* document, section
+Registers.
+
+.. list-table:: Register map (word addresses in addr[11:0])
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Address
+     - Name
+     - Use
+   * - 0x000
+     - CTRL
+     - ENABLE, CLEAR and ERR_CLEAR commands
+   * - 0x001
+     - STATUS
+     - Core idle, core in reset, request outstanding
+   * - 0x002 to 0x004
+     - BURST_LEN, WIN_OFFSET, MODE
+     - Configuration, sampled by the core at start
+   * - 0x100 to 0x102
+     - CORE_STATUS, DISCARD_COUNT, BURST_COUNT
+     - Core state, sticky errors and counters
+   * - 0x400 to 0x5FF
+     - REF_TABLE
+     - Four reference sequences
+   * - 0x800 to 0x9FF
+     - TWIDDLE
+     - Twiddle table
+   * - 0xC00 to 0xC1F
+     - PEAK_TABLE
+     - One peak entry per chain
+
+
+Clocks, crossings and resets
+============================
+
+The block has two clock domains. ``clk`` (80 MHz) runs the core and ``ring_clk``
+(20 MHz, asynchronous to clk) runs the ring stop and the register file. All
+gated clocks come from ``clock_gate`` wrappers. Each control signal that
+crosses passes a ``sync_2ff`` in the receiving domain, and data fields are held
+stable under a synchronized control.
+
+.. list-table:: Clock domain crossings
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - ENABLE
+     - ring to core
+     - Level
+   * - CLEAR, ERR_CLEAR
+     - ring to core
+     - Pulse of one ring_clk cycle, taken by the core on its rising edge
+   * - Request flag
+     - ring to core
+     - Level, four-phase handshake with the acknowledge
+   * - Request address, write flag, write data
+     - ring to core
+     - Held in flops without reset, qualified by the synchronized request
+   * - BURST_LEN, WIN_OFFSET, MODE
+     - ring to core
+     - Held, qualified by the synchronized ENABLE (changed only while ENABLE
+       is 0)
+   * - Acknowledge
+     - core to ring
+     - Level, four-phase handshake
+   * - Response data and error
+     - core to ring
+     - Held, qualified by the synchronized acknowledge
+   * - IDLE
+     - core to ring
+     - Level, status only
+   * - CORE_RESET
+     - core to ring
+     - Level, 1 while the core is in reset
+
+The ring raises the request only when its synchronized acknowledge is 0. The
+core raises the acknowledge only after it has seen the request rise outside
+reset. A ring reset drops the request, and the core then lowers its
+acknowledge. When the ring sees CORE_RESET, it drops an outstanding request and
+answers core-side frames with error = 1. Together these rules prevent a
+duplicate or spurious access after either reset alone.
+
+CLEAR and ERR_CLEAR cross as pulses rather than toggles. A ring reset returns
+the line to 0, which the core ignores, whereas a toggle would be read as a
+command. A pulse of one ring_clk cycle spans four clk cycles, so the core
+always sees it, and the same holds for an ENABLE low time of one ring_clk
+cycle.
+
+Resets
+------
+
+Each reset pin passes through a ``reset_sync`` in its domain. It is a
+two-flop synchronizer of the pin level with no asynchronous clear, so all
+flops of the domain enter and leave reset on the same clock edge and no port
+output changes between edges. Its output drives the asynchronous reset pins of
+the control flops. Data flops, including the data fields of port flops, have no
+reset. With ``scan_mode`` = 1 the reset comes straight from the pin.
+
+Both clocks must run while a reset is held. Each reset pin must stay asserted
+for at least 8 ring_clk cycles (400 ns, 32 clk cycles). Both may be asserted
+together. The length covers the longest chain of events that each reset must
+complete before it ends:
+
+.. list-table:: Minimum reset length
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Step
+     - Core reset
+     - Ring reset
+   * - Reset synchronizer of the domain
+     - 2 clk
+     - 2 ring_clk
+   * - CORE_RESET flop in the core
+     - 1 clk
+     -
+   * - Ring synchronizer of CORE_RESET, with one cycle for phase
+     - 3 ring_clk
+     -
+   * - Ring drops the request
+     - 1 ring_clk
+     -
+   * - Core synchronizer of the request, with one cycle for phase
+     - 3 clk
+     - 3 clk
+   * - Core lowers the acknowledge
+     -
+     - 1 clk
+   * - Ring synchronizer of the acknowledge, with one cycle for phase
+     -
+     - 3 ring_clk
+   * - Total
+     - 275 ns
+     - 300 ns
+
+The worst case of 300 ns is 6 ring_clk cycles. The specified 8 cycles leave
+100 ns of margin.
+
+A core reset alone empties the pipeline, the capture buffers and the result
+queue, stops the engine, sets ``search_forced``, marks all chains fresh and
+all peak entries invalid, and clears the sticky errors and both counters. The
+memories keep their contents. While the core is in reset, cap_ready and
+res_valid are 0, and the ring answers core-side frames with error = 1. If
+ENABLE is still set when the reset ends, the engine starts again with a
+framing search.
+
+A ring reset alone returns CTRL to 0, which disables the engine. The pipeline
+then drains as after a disable. The configuration fields keep their values. An
+outstanding core request is dropped, and frames that reach the block while the
+ring is in reset are lost (ring_out_valid is 0).
+
+
+Throughput
+==========
+
+A round from idle, with a sample offered in each cycle and res_ready held at 1,
+takes at most 256 * P * 32 + 1,000 cycles from the first sample accepted to the
+last result word accepted. With 8 lanes this is 33,768 cycles. The budget is
+made up as follows:
+
+.. list-table:: Cycle budget of a round from idle (LANES = 8, BURST_LEN = 512)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part
+     - Budget
+     - Planned
+   * - Head, first sample to correlator start (BURST_LEN + 20)
+     - 532
+     - 525
+   * - Correlation of 32 chains (256 * P * 32)
+     - 32,768
+     - 32,768
+   * - Tail, end of the last pass to the last word
+     - 400
+     - 310
+   * - Total
+     - 33,768
+     - 33,603
+
+The planned head is 512 samples, 3 cycles to write the last one and 10 cycles
+to preload the first window. The planned tail is the last fold (11 cycles), the
+DFT of the last chain (256 plus 3), the last CORDIC (16), and the write and
+stream of 16 words (about 24). Refilling a capture buffer takes 512 cycles,
+which is shorter than a chain at any lane count in range, so the correlator
+does not wait for samples in a sustained round.
+
+In back-to-back rounds the next round's first burst is accepted while the last
+chain still correlates. A round measured from its first sample would then
+include up to one chain of waiting. Later rounds are therefore measured from
+the previous round's last result word, and that period is exactly
+256 * P * 32 cycles.
+
+The workload run of the testbench starts from idle with BURST_LEN = 512 and
+ALIGNED = 1, runs at least three rounds, prints ``FIGURE round_cycles N`` for
+the first round and asserts the period of the later rounds.
+
+
+Test modes
+==========
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Mode
+     - Clocks
+     - Settings
+   * - func
+     - clk 12.5 ns, ring_clk 50 ns, asynchronous
+     - scan_en = 0, scan_mode = 0, held by case analysis
+   * - shift
+     - clk and ring_clk 50 ns, in phase from the tester
+     - scan_en = 1, scan_mode = 1, clock gates open, resets from the pins
+
+The flow replaces the flops with scan flops and stitches eight balanced chains
+after a first placement, by location. ``scan_in[7:0]`` and ``scan_out[7:0]``
+are declared in the RTL, where scan_out is tied to 0, and the flow rewires
+them. A chain that passes from ring_clk flops to clk flops goes through a
+lockup latch. No chain ends on the first stage of a synchronizer.
+
+Each unit gates its registers with one ``clock_gate`` (correlator lanes,
+DFT, CORDIC, averager, peak unit, ingress, result unit and the ring register
+file). Its enable is the unit's work flag and its test enable is scan_en.
+Synthesis may infer further gates for register banks with enables. On sky130
+the gate is sky130_fd_sc_hd__sdlclkp_1 and on IHP sg13g2_slgcp_1.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle with a width to height ratio of 3:2. It is fixed at
+RTL freeze so that utilization is 46 %. Utilization is the area of the standard
+cells (taps included, fill and decap excluded) plus the macros, divided by the
+core area. It is measured on the placed database before clock tree synthesis by
+a script of the project.
+
+.. list-table:: Outline derivation
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - sky130_sram_2kbyte_1rw1r_32x512_8, six of them
+     - 683.10 x 416.54 um, 1.707 mm2
+   * - sky130_sram_1kbyte_1rw1r_32x256_8, two of them
+     - 479.78 x 397.50 um, 0.381 mm2
+   * - Macros
+     - 2.089 mm2
+   * - Standard cells after synthesis (about 37,000 cells)
+     - 0.40 mm2
+   * - Standard cells placed, with taps and repair buffers
+     - 0.507 mm2 (planned)
+   * - Core area, (0.507 + 2.089) / 0.46
+     - 5.64 mm2
+   * - Core outline, 3:2
+     - 2,910 x 1,940 um (planned)
+
+Sizing the outline from the synthesized netlist alone gives a core of
+2,849 um by 1,899 um, which reads about 47.8 % once taps and repair buffers are
+placed. That is why utilization is taken on the placed database. The run
+records give the measured cell area, core and die size, and until then the
+figures in this section are planned values.
+
+Macro rows
+----------
+
+.. list-table:: Macro rows, west to east
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Row
+     - Contents
+   * - North
+     - ``u_cap_mem1``, ``u_ref_mem1``, ``u_avg_mem1``, ``u_result_mem``
+   * - Band
+     - Ingress, correlator window and lanes, averager, peak unit and DFT,
+       CORDIC, result unit
+   * - South
+     - ``u_cap_mem0``, ``u_ref_mem0``, pin gap, ``u_avg_mem0``,
+       ``u_twiddle_mem``
+
+Each macro is oriented so that its port 0 pins, on its bottom and lower left
+edge, face the band. The north row is placed as drawn (R0) and the south row
+mirrored (MX). A channel of about 40 um between each macro and the core edge,
+and about 60 um between neighbouring macros, carries the port 1 pins on the far
+edges (dout1 and clk1 on the top, addr1 on the right and top). The lanes sit
+between the capture and reference memories, each lane's accumulators beside its
+multipliers, and the broadcast buses are registered in a tree of local copies.
+The floorplan script finds macros and pins by query and computes all positions
+from the outline.
+
+The south row sets the width. Its four macros take 2,529.1 um, its two edge
+channels 80 um and its two macro channels 120 um. With a pin gap of at least
+180 um the core must be at least 2,909.1 um wide, which the planned outline just
+meets. Each 0.01 mm2 of placed cells changes the width by about 5 um. If the
+placed cell area comes out lower than planned, the outline shrinks and the edge
+channels are narrowed, so the gap does not fall below 180 um. The north row needs
+2,789.1 um with the same channels, which leaves about 120 um of slack. The band
+between the rows is about 1,027 um high (1,940 um less two 416.54 um macros and
+two 40 um channels).
+
+Pins
+----
+
+.. list-table:: Pin sides
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Interface
+     - Edge
+     - Placement
+   * - Capture port
+     - West
+     - At band height
+   * - Scan ports
+     - West
+     - Beside the capture port
+   * - Result port
+     - East
+     - At band height
+   * - Ring, clocks, resets
+     - South
+     - In the gap between ``u_ref_mem0`` and ``u_avg_mem0``
+
+The west edge carries 49 pins, the east edge 43 and the south gap 108 (104 ring
+pins, two clocks and two resets). Each input drives a flop near its pin, and
+each output comes from a flop near its pin. The ring node's port flops sit at
+the south gap, and the register file and bridge sit in the band above it.
+
+Power grid
+----------
+
+Standard cells are fed by met1 rails. Vertical met4 straps run in the band and
+in the channels and stop at the macro halos, because the macros obstruct met1
+to met4. Each channel holds at least one met4 strap pair, so that no row beside
+a macro is left unfed. Horizontal met5 straps run across the core and over the
+macros, with vias down to the macros' met4 rings. The grid is fed from the ends
+of the met5 straps on the west and east edges. Signals use met1 to met4.
+
+The static drop must stay within 3 % per rail, which is 48 mV at the 1.60 V
+slow corner, with 3 mW drawn by each of the eight macros.
+
+
+Clocking
+========
+
+Both clocks enter at the south pin gap. The clk tree rises from the gap to the
+middle of the band and spreads from there. The SRAM clock pins hang on the
+register tree and are balanced to the flops that feed and capture the macros,
+because the half-cycle read and the address setup both depend on when the
+macro clock arrives. The ring_clk tree stays near the gap, where the ring node
+sits.
+
+
+Timing budgets
+==============
+
+The targets apply at the sky130 slow corner (ss, 1.60 V, 100 C) with 5 % OCV.
+The setup uncertainty is 375 ps and the hold uncertainty 50 ps.
+
+.. list-table:: Margins inside the block
+   :header-rows: 1
+   :widths: 34 18 18 30
+
+   * - Path
+     - Period
+     - Outside
+     - Inside, before uncertainty
+   * - Capture port in and out
+     - 12.5 ns
+     - 8.1 ns
+     - 4.4 ns
+   * - Result port in and out
+     - 12.5 ns
+     - 5.6 ns
+     - 6.9 ns
+   * - Ring in and out
+     - 50 ns
+     - 20 ns
+     - 30 ns
+   * - SRAM read, falling edge to capture flop
+     - 12.5 ns
+     -
+     - 6.25 ns
+
+The capture port is the tight interface. After the 375 ps uncertainty about
+4.0 ns remain, which must cover the clock insertion delay at the port flop, its
+clock-to-output delay and the wire to the west pins on the output side, and the
+wire and setup on the input side. This only works with the port flops at the
+pins. The result port keeps about 6.5 ns on the same terms, and the ring about
+29.6 ns for its single flop stage.
+
+The sky130 macros launch read data after the falling clock edge, so the read
+has half a cycle. The macro's clock-to-data delay is at most 0.53 ns in its
+typical model, or 0.58 ns after a 10 % derate for the slow corner. With the
+375 ps uncertainty and about 0.3 ns of flop setup, about 5.0 ns of slack
+remain. Even at twice the typical macro delay about 4.5 ns remain.
+This slack is an estimate, because the macros come with typical models only.
+The address path has a full cycle, and its only special element is the strong
+inverter at each pin, against a setup of 0.10 ns at the macro.
+
+The slacks after routing are reported in the run records. Until then the
+figures above are planned values.
+
+
+Accuracy
+========
+
+The fixed-point arithmetic was compared with the same computation in floating
+point by the script ``model/accuracy.py``, run with its default seed 7 over 400
+random channels (``python3 model/accuracy.py``). Each channel is a delayed, scaled and rotated copy of one of
+four random reference sequences, with up to two weaker echoes and noise, at a
+random BURST_LEN, WIN_OFFSET, AVG_SHIFT and one to five bursts. CORR_SHIFT is
+chosen per channel so that the strongest tap stays below half of the 16-bit
+range. The twiddles are a 32-point DFT in Q1.14 at the 16 bins -16, -14 and so
+on up to 14. The floating-point path uses exact twiddles and exact averaging,
+so the errors include the twiddle rounding.
+
+.. list-table:: Fixed point against floating point (absolute errors, 6,400 groups and 400 peaks)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Quantity
+     - Median
+     - 99th percentile
+     - Maximum
+   * - Gain error (dB)
+     - 0.0697
+     - 0.4288
+     - 4.9532
+   * - Phase error (degrees)
+     - 0.0124
+     - 0.4905
+     - 2.2806
+   * - Peak delay error (taps)
+     - 0.0020
+     - 0.0039
+     - 0.0042
+
+No tap saturated in the run. The gain error is set by the resolution of the
+gain word. Because the CORDIC output is shifted right by 8, a single tap at half
+scale gives a gain word of only 105. In this run the gain words had a median of
+56, a first percentile of 11 and a maximum of 219, and the truncation biases the
+gain low by up to one step. The 43 errors above 0.5 dB all occurred at gain
+words of 15 or less, in deep notches of the channel. The peak delay error stays
+within the 1/256 tap step of frac.
