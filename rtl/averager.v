@@ -39,6 +39,7 @@ module averager #(parameter LANES = 8) (
   reg last_fold;
   reg [2:0] shift;
   reg burst_fresh;
+  reg fresh_fold;
   reg [31:0] fresh;
 
   reg [2:0] read_pipe;
@@ -90,7 +91,9 @@ module averager #(parameter LANES = 8) (
     end
   endfunction
 
-  wire [31:0] old_word = tap_pipe[2][0] ? avg1_rdata0 : avg0_rdata0;
+  // Take zero as the old average of a fresh fold, because the memory word may never have been written.
+  wire [31:0] read_word = tap_pipe[2][0] ? avg1_rdata0 : avg0_rdata0;
+  wire [31:0] old_word = fresh_fold ? 32'd0 : read_word;
   wire [15:0] new_i = update(old_i, diff_i, shift);
   wire [15:0] new_q = update(old_q, diff_q, shift);
 
@@ -136,6 +139,7 @@ module averager #(parameter LANES = 8) (
       chain <= fold_chain;
       last_fold <= fold_last;
       shift <= fresh_now ? 3'd0 : cfg_avg_shift;
+      fresh_fold <= fresh_now;
       if (fold_pass == 4'd0)
         burst_fresh <= fresh[fold_chain];
     end
