@@ -248,7 +248,7 @@ Result port
      - Meaning
    * - res_data[31:16]
      - gain
-     - Unsigned, about 1.6468 * \|Y\| / 256
+     - Unsigned, about 1.6468 * \|Y\| / 16
    * - res_data[15:0]
      - phase
      - A full turn is 65536

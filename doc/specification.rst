@@ -254,13 +254,13 @@ wraps. Both right-hand sides of an iteration use the old x and y::
    for i in 0..15:
      if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + ATAN[i]
      else:       x, y, z = x - (y >>> i), y + (x >>> i), z - ATAN[i]
-   gain  = min(x >>> 8, 65535)
+   gain  = min(x >>> 4, 65535)
    phase = z mod 65536
 
    ATAN = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0
 
 ATAN[i] is round(atan(2^-i) / 2 pi * 65536). The gain word is therefore about
-1.6468 * \|Y\| / 256, and a full turn of phase is 65536.
+1.6468 * \|Y\| / 16, and a full turn of phase is 65536.
 
 Peak
 ----
@@ -777,9 +777,9 @@ so the errors include the twiddle rounding.
      - 99th percentile
      - Maximum
    * - Gain error (dB)
-     - 0.0697
-     - 0.4288
-     - 4.9532
+     - 0.0032
+     - 0.0721
+     - 0.2768
    * - Phase error (degrees)
      - 0.0124
      - 0.4905
@@ -790,9 +790,10 @@ so the errors include the twiddle rounding.
      - 0.0042
 
 No tap saturated in the run. The gain error is set by the resolution of the
-gain word. Because the CORDIC output is shifted right by 8, a single tap at half
-scale gives a gain word of only 105. In this run the gain words had a median of
-56, a first percentile of 11 and a maximum of 219, and the truncation biases the
-gain low by up to one step. The 43 errors above 0.5 dB all occurred at gain
-words of 15 or less, in deep notches of the channel. The peak delay error stays
+gain word. The CORDIC output is shifted right by 4, so a single tap at half
+scale gives a gain word of about 1,690. In this run the gain words had a median
+of 905, a first percentile of 186 and a maximum of 3,507, which leaves a factor
+of 18 of headroom below the clamp at 65,535. A shift of 8 was tried first and
+gave gain words with a median of 56 and errors up to 4.95 dB in deep notches of
+the channel. The peak delay error stays
 within the 1/256 tap step of frac.

@@ -77,7 +77,7 @@ def cordic_fixed(y_i, y_q):
         y = wrap(y_next, 26)
         z = z & 0xFFFF
 
-    gain = np.minimum(x >> 8, 65535)
+    gain = np.minimum(x >> 4, 65535)
     return gain, z
 
 
@@ -193,7 +193,7 @@ def run_channel(rng, references, cosine, sine):
     tap, fraction = peak_fixed(average_i, average_q)
 
     exact = np.exp(-2j * np.pi * np.outer(group_bins(), np.arange(TAPS)) / TAPS) @ average_float
-    gain_float = CORDIC_GAIN * np.abs(exact) / 256.0
+    gain_float = CORDIC_GAIN * np.abs(exact) / 16.0
     phase_float = np.degrees(np.angle(exact))
 
     gain_error = 20.0 * np.log10(np.maximum(gain, 1) / gain_float)

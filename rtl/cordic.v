@@ -106,7 +106,7 @@ module cordic (
   wire [15:0] z_next = up_second ? z_mid + angle_second : z_mid - angle_second;
 
   // Clamp the gain to 16 bits
-  wire [15:0] gain = (x[25:24] != 2'b00) ? 16'hffff : x[23:8];
+  wire [15:0] gain = (x[25:20] != 6'd0) ? 16'hffff : x[19:4];
 
   // Step through load, eight double iterations and output
   always @(posedge gclk or negedge rst_n) begin
