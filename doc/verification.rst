@@ -1,0 +1,304 @@
+========================
+Mitosis-CRE verification
+========================
+
+The block is verified by one self-checking top-level testbench,
+``tb_mitosis_cre`` in ``tb/tb_mitosis_cre.sv``, and a bit-exact reference
+model, the package ``cre_model`` in ``tb/cre_model.sv``. Both were written
+from the *Mitosis-CRE specification* and the *Mitosis-CRE interface* alone,
+without reference to the RTL. The design stands once, as instance ``dut``,
+with its default parameters (``LANES`` = 8, ``RING_ID`` = 0). The bench keeps
+its own copy of both values, reaches no signal inside ``dut``, uses no DPI and
+writes no files. It holds ``scan_en``, ``scan_mode`` and ``scan_in`` at 0
+and leaves ``scan_out`` unchecked, because the layout stitches the scan
+chains to those pins.
+
+Testbench
+=========
+
+The bench plays three parts around the block. On the capture port it acts as
+the front-end, replaying bursts from a queue of samples. On the result port it
+is the sink, and it can stall. On the register ring it is the master, which
+writes and reads registers and loads the tables. A model of the ingress frames
+every accepted sample as the core must. Each completed burst goes to the
+reference model, which turns it into the 16 result words that the result port
+must deliver next.
+
+.. list-table:: Parts of the bench
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Behaviour
+   * - Clocks
+     - ``clk`` has the period given by ``+period_ns`` (12.5 ns in every
+       sign-off run). ``ring_clk`` runs at 50 ns plus 12 to 28 ps, chosen by
+       the seed, and starts at an odd offset. Its phase therefore walks
+       across ``clk`` during a run.
+   * - Front-end
+     - Offers the head of its queue, with random gaps when the run asks for
+       them. ``cap_data`` carries random bits whenever ``cap_valid`` is low.
+   * - Result sink
+     - Holds ``res_ready`` low at random, and for long stretches of 1,200 to
+       3,000 cycles in some runs.
+   * - Ring master
+     - Sends one access of its own at a time and sends it again while it
+       comes back unserved. In the other cycles it sends bubbles and passing
+       frames (frames for other ring IDs, and frames of this block that are
+       already served).
+   * - Ingress model
+     - Follows the framing rules: the search after a start, the chain of the
+       first sample, ``CHAIN_ERROR``, and dropping of the unfinished burst at
+       a disable or a reset. It also counts ``BURST_COUNT`` and
+       ``DISCARD_COUNT``.
+   * - Reference model
+     - Computes correlation, scaling, averaging with the fresh flags, DFT,
+       CORDIC and peak entry as the arithmetic section of the specification
+       gives them.
+
+Stimulus
+--------
+
+Every run draws its stimulus from its seed through its own random
+generator. A run therefore repeats in Verilator, in the 4-state simulator and
+on netlists. Without ``+seed``, the seed is derived from the run's name, so
+runs differ from one another. The four reference
+sequences hold random 8-bit samples. Each twiddle word holds
+round(16384 cos a) and round(16384 sin a), with a = -2 pi k t / 32 for
+tap t, where k = 2g - 16 for group g.
+
+A burst of chain c passes the selected reference sequence through a two-tap
+channel. The channel's delay is 1 + (7c + 5) mod 26 taps, its second tap
+weighs (3c mod 8) / 8, and its gain is 5 + (c mod 4). The burst is then
+rotated by about 0.61c radians and 24 LSB of uniform noise is added. The
+peaks, fractions and phases are therefore meaningful and differ between
+chains. Some bursts in the random runs are full-scale noise instead, which
+drives the correlator's saturation.
+
+Reference model
+---------------
+
+The reference model is a class, ``reference_model``. Its ``run_burst``
+method takes a ``burst_record`` (the samples with the configuration that
+the core captured at start) and leaves the 16 words in ``result_word`` and
+the chain's entry in ``peak_entry``. ``mark_fresh`` and
+``invalidate_peaks`` stand for CLEAR, and ``core_reset`` stands for a core
+reset.
+
+The bench hands bursts to the model only when the first word of a burst is
+due. A CLEAR is recorded with two burst numbers: the first burst that
+averages fresh, and the first burst whose peak entry survives the CLEAR.
+The model applies both between the right bursts, even when the bench has
+already captured the next burst.
+
+Checks in every run
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - Rule
+   * - Result words
+     - Every word equals the model's next word, in the order in which the
+       bursts were captured. A word that the model does not expect is a miss.
+   * - Result handshake
+     - Once ``res_valid`` is high, it stays high, with ``res_data`` and
+       ``res_index`` unchanged, until a transfer.
+   * - Clock edges
+     - ``cap_ready``, ``res_valid``, ``res_data`` and ``res_index`` change
+       only at a rising edge of ``clk``, and every ``ring_out_*`` only at a
+       rising edge of ``ring_clk``.
+   * - Ports in reset
+     - ``cap_ready`` and ``res_valid`` are 0 while the core is in reset, and
+       ``ring_out_valid`` is 0 while the ring is in reset. The bench counts
+       a domain as surely in reset from its third rising edge after the pin
+       falls until the first edge after the pin rises. Outside a reset these
+       outputs are never unknown.
+   * - Capture
+     - The port accepts no sample while the engine is stopped. After a
+       disable or a reset, the bench allows 40 cycles for the stop to take
+       effect.
+   * - Passing frames
+     - A bubble comes back as a bubble. A passing frame comes back one
+       ``ring_clk`` cycle later with every field unchanged. Frames may be
+       lost only while the ring is in reset and for four edges after it.
+   * - Own frames
+     - An access to a ring-side register (0x000 to 0x004) is served in its
+       pass. An unserved frame comes back unchanged. A served write keeps its
+       data. An access that is not served within 400 attempts is a miss.
+   * - Watchdog
+     - A run that is still going after 4 ms of simulated time fails.
+
+At quiet points the runs also read ``CORE_STATUS`` and compare RUNNING,
+IDLE and the three sticky flags with the model, and compare ``BURST_COUNT``,
+``DISCARD_COUNT`` and the whole peak table. For an entry that the model
+holds invalid, only the valid bit is compared.
+
+Runs
+====
+
+Each run is selected with ``+test=NAME``. Every run comes out of power-on
+reset, loads the reference sequences that it uses and the whole twiddle
+table over the ring, and reads some words back. The findings named in the
+last column are those of the *Mitosis-CRE design review*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 34 16
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``workload``
+     - BURST_LEN 512, ALIGNED 1, a sample offered in every cycle and
+       ``res_ready`` held high, for three rounds of chains 0 to 31. The
+       engine is started and stopped once beforehand, because the first
+       start after a core reset always searches.
+     - Prints ``FIGURE round_cycles N`` for the first round, counted from
+       the first sample accepted to the last word accepted. N must not
+       exceed 256 * P * 32 + 1,000 = 33,768. The second and third rounds
+       must end exactly 32,768 cycles after the round before them.
+     - DR1
+   * - ``random``
+     - Three segments. Each has random legal BURST_LEN, WIN_OFFSET, REF_SEL
+       and both shifts, 9 to 11 bursts of random chains (30% of them repeat
+       the chain before), capture gaps of up to 40%, and result stalls of up
+       to 50%. A chain then comes twice in a row while the result port is
+       held off for 1,500 to 3,000 cycles. One segment uses CORR_SHIFT 0 to
+       7, and one burst a segment is full-scale noise. It runs with two
+       seeds.
+     - Both IDLE bits read 0 during the hold-off. Results, counts and status
+       after each segment, and the peak table at the end.
+     - DR3
+   * - ``disable``
+     - Config writes while enabled. A disable in the third burst, followed
+       at once by a twiddle write, a reference write and a reference read.
+       Then a new BURST_LEN and MODE (with ALIGNED 0), and ENABLE again
+       while the pipeline is still draining.
+     - The config writes answer with error, and the registers keep their
+       values. The table accesses answer with error and set TABLE_ERROR, and
+       STATUS and CORE_STATUS read not idle.
+       The two complete bursts still match the model, so the tables were not
+       changed. The unfinished burst gives no result. The search discards
+       the rest of that burst, and DISCARD_COUNT equals the count. The
+       refused twiddle word still holds its old value.
+     - DR2, R2, R4
+   * - ``core_reset``
+     - ``rst_n`` alone for the minimum length (eight ``ring_clk`` cycles)
+       during ten twiddle writes, asserted 0 to 9 ``ring_clk`` cycles after
+       the request. Then a reset at a random phase in the third burst of
+       traffic, and a second one shortly after a long result stall. A ring
+       read starts in the first ``ring_clk`` cycle after each reset ends.
+     - Accesses answer with error until the ring sees the core out of
+       reset, then normally. An interrupted twiddle word holds its old or
+       its new value, and other answers are not stale. The restart searches,
+       and DISCARD_COUNT, the burst count since the reset, the results (all
+       fresh) and the peak table (only chains seen since the reset are
+       valid) match the model.
+     - DR4
+   * - ``ring_reset``
+     - ``ring_rst_n`` alone, asserted 0 to 10 ``ring_clk`` cycles (at a
+       random phase) after an ENABLE write is requested, and 0 to 12
+       cycles after a twiddle write is requested. Half the trials first
+       leave the ring node holding a request or a response for another
+       address. Then a ring reset in mid-traffic, and a restart with the
+       search.
+     - CTRL returns to 0, the configuration registers keep their values,
+       the core ends stopped, idle and free of CONFIG_ERROR, and no request
+       stays busy. The interrupted twiddle word holds either its old or its
+       new value. After it is written back, it still holds that value 30
+       cycles later, so no stale write arrives. Another twiddle word and a
+       peak entry read correctly. The frame sent in the first cycle after
+       each reset is dropped and sent again.
+     - DR5
+   * - ``both_resets``
+     - Both reset pins for the minimum length during six twiddle writes, as
+       in ``ring_reset``. Then both in mid-traffic, first at the same
+       instant and then up to 30 ns apart, each time followed by a restart.
+     - The edge, reset and handshake checks above. CTRL returns to 0 and the
+       configuration is kept. The restart searches even though ALIGNED is 1,
+       and the results match the model.
+     - DR6
+   * - ``errors``
+     - Six illegal pairs of BURST_LEN and WIN_OFFSET while the front-end
+       offers samples. The legal corners 288/1 and 512/225. A burst whose
+       chain index changes at a random sample. Table accesses while running.
+       Fourteen addresses outside the map and writes to six read-only
+       registers. Passing frames in 45% of the ring's cycles.
+     - CONFIG_ERROR with no start and no sample taken, CHAIN_ERROR with the
+       burst still processed, TABLE_ERROR, and each flag cleared by
+       ERR_CLEAR. After a refused start, ERR_CLEAR with ENABLE still set
+       leaves CONFIG_ERROR clear and the engine stopped, because the core
+       tries to start once for each rise of ENABLE. A peak-table read while
+       running succeeds. Every illegal access answers with error and changes
+       nothing.
+     - R4
+   * - ``clear``
+     - Two rounds over five chains. A burst of one chain, with its next
+       burst right behind it, and CLEAR written about 800 cycles after the
+       first burst is captured. At that point the first burst is in its
+       fourth pass and the second has not started. Then a CLEAR on an idle
+       pipeline.
+     - The first burst averages normally. The next burst of every chain
+       starts fresh. Peak entries written before the CLEAR read invalid, and
+       those written after it read valid with the model's tap and fraction.
+     - R3
+   * - ``framing``
+     - A start with ALIGNED 0 while the front-end is in mid-burst, then a
+       start at a burst boundary, then a single chain with ALIGNED 1.
+     - The first search discards the rest of the burst and the second
+       discards a whole burst, and DISCARD_COUNT matches. Every burst of the
+       single-chain stream gives 16 words.
+     - R1
+
+Running the bench
+=================
+
+The bench runs from the repository root, once for each entry of the
+``plusargs`` list in ``designs/mitosis_cre.json``. The sign-off adds
+``+period_ns=12.5`` last. ``make sim`` runs every entry in the 4-state
+simulator, and the sign-off's bench check builds the same files in Verilator
+(``--binary --timing``). The tools that run each step are listed in
+``tools/README.rst``.
+
+.. list-table:: Options
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Option
+     - Default
+     - Meaning
+   * - ``+test=NAME``
+     - ``workload``
+     - The run
+   * - ``+seed=N``
+     - from the name
+     - Seed of the stimulus and of the ``ring_clk`` drift and offset
+   * - ``+period_ns=T``
+     - 12.5
+     - Period of ``clk``
+   * - ``+watchdog_us=T``
+     - 4000
+     - Simulated time after which a run fails
+
+The bench prints a progress line at each step. Each failed check prints a
+line with ``MISS``. A run ends with ``BENCH PASS``, or with ``BENCH FAIL``
+followed by ``$error``. It stops early after 20 misses.
+
+Limits
+======
+
+Some rules cannot be reached or placed from the ports:
+
+* A CLEAR that lands in the same cycle as a pass-0 fold cannot be timed from
+  outside, so the ``clear`` run lands its CLEAR well inside the fourth pass.
+* DISCARD_COUNT saturating at 65,535 would need a run of 65,536 samples of
+  one chain in search mode, so it is not driven.
+* The clamps of the DFT output to 24 bits and of the gain to 65,535 cannot
+  be reached with 16-bit taps. The largest DFT sum is 2^36, which is 2^22
+  after the shift. The model keeps both clamps as specified.
+* REQ_BUSY is read only after 10 or more ``ring_clk`` cycles without an
+  access, because it may still show the handshake of the access just before.
