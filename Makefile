@@ -1,0 +1,124 @@
+# Mitosis-CRE build
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules
+
+TOP := mitosis_cre
+BUILD := build
+STAMPS := $(BUILD)/stamps
+
+.PHONY: all test ci designs synth synth-ihp ihp-check equivalence early-synth early-synth-ihp sim signoff validate clean FORCE
+
+all: synth
+
+# Source lists of each kit, without blank and comment lines
+file_list = $(shell grep -v -e '^[[:space:]]*$$' -e '^[[:space:]]*\#' -e '^[[:space:]]*//' $(1) 2>/dev/null)
+RTL_SKY130 := $(call file_list,rtl/sky130.f)
+RTL_IHP := $(call file_list,rtl/ihp.f)
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+
+# Content stamps
+# A stage declares INPUTS_<stage> and COMMAND_<stage> and depends on its stamp, which holds their sha256.
+# The stamp is rewritten only when that content changes, so a stage is redone on new content, never on a date.
+.SECONDEXPANSION:
+$(STAMPS)/%.sha256: FORCE $$(INPUTS_$$*)
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@printf '%s\n' '$(subst ','"'"',$(COMMAND_$*))' | sha256sum | sed 's/-$$/command/' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $* changed"; fi
+
+FORCE:
+
+# Checks of every landing, which the layout stages extend
+CI_TARGETS := test synth early-synth equivalence synth-ihp ihp-check early-synth-ihp
+
+# Tool command lines, and the layout stages
+include $(sort $(wildcard tools/*.mk))
+
+# Design descriptions for sign-off
+designs/$(TOP)_ihp.json: designs/$(TOP).json rtl/sky130.f rtl/ihp.f scripts/design_json.py
+	python3 scripts/design_json.py
+
+designs: designs/$(TOP)_ihp.json
+
+# Synthesis, sky130
+INPUTS_synth = rtl/sky130.f $(RTL_SKY130) $(CONSTRAINTS) tools/synth.tcl
+COMMAND_synth = $(call synthesize,sky130,$(BUILD)/synth)
+
+synth: $(BUILD)/synth/$(TOP).v $(BUILD)/synth/$(TOP).sdc
+
+$(BUILD)/synth/$(TOP).v: $(STAMPS)/synth.sha256
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	$(COMMAND_synth)
+	@cat $(@D)/cells.txt
+
+# Inline the sourced files, so that the copy beside the netlist stands alone
+$(BUILD)/synth/$(TOP).sdc: constraints/$(TOP)_func.sdc $(CONSTRAINTS) $(BUILD)/synth/$(TOP).v
+	awk '$$1 == "source" && $$2 ~ /^constraints\// { while ((getline line < $$2) > 0) print line; close($$2); next } { print }' $< > $@
+
+# Synthesis, IHP reference
+INPUTS_synth_ihp = rtl/ihp.f $(RTL_IHP) $(CONSTRAINTS) tools/synth.tcl
+COMMAND_synth_ihp = $(call synthesize,ihp,$(BUILD)/synth_ihp)
+
+synth-ihp: $(BUILD)/synth_ihp/$(TOP).v
+
+$(BUILD)/synth_ihp/$(TOP).v: $(STAMPS)/synth_ihp.sha256
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	$(COMMAND_synth_ihp)
+	@cat $(@D)/cells.txt
+
+# IHP reference checks: no sky130 cell, and slow-corner timing after synthesis
+ihp-check: $(BUILD)/synth_ihp/$(TOP).v
+	@echo "ihp-check: looking for sky130 cells in $<"
+	@if grep -n 'sky130_' $<; then echo "ihp-check: FAIL, the IHP netlist holds sky130 cells"; exit 1; fi
+	NETLIST=$< REPORTS=$(BUILD)/synth_ihp sta -no_init -exit scripts/ihp_timing.tcl 2>&1 | tee $(BUILD)/synth_ihp/timing.log
+	@grep -q '^ihp-check: PASS' $(BUILD)/synth_ihp/timing.log
+
+# Equivalence of the synthesized netlist and the RTL
+INPUTS_equivalence = $(BUILD)/synth/$(TOP).v rtl/sky130.f $(RTL_SKY130) tools/eqcheck_job.sh
+COMMAND_equivalence = $(call equivalence,sky130,$(BUILD)/synth/$(TOP).v,$(BUILD)/synth/stages,$(BUILD)/equivalence)
+
+equivalence: $(BUILD)/equivalence/passed
+
+$(BUILD)/equivalence/passed: $(STAMPS)/equivalence.sha256
+	$(COMMAND_equivalence)
+	touch $@
+
+# Constraints and limits on the synthesized netlists
+early-synth: $(BUILD)/synth/$(TOP).v
+	$(call signoff_early,signoff/$(TOP).toml,$<)
+
+early-synth-ihp: $(BUILD)/synth_ihp/$(TOP).v
+	$(call signoff_early,signoff/$(TOP)_ihp.toml,$<)
+
+# Every bench run in the simulator
+BENCH_FIELD = python3 -c 'import json, sys; print("\n".join(json.load(open("designs/$(TOP).json"))["bench"][sys.argv[1]]))'
+
+sim: designs
+	@mkdir -p $(BUILD)/sim
+	cat rtl/sky130.f > $(BUILD)/sim/files.f
+	ls tb/models/*.v >> $(BUILD)/sim/files.f
+	$(BENCH_FIELD) files >> $(BUILD)/sim/files.f
+	$(BENCH_FIELD) plusargs > $(BUILD)/sim/runs.txt
+	while read -r run; do echo "sim: $$run"; $(call simulate,$$run,$(BUILD)/sim/files.f) < /dev/null; done < $(BUILD)/sim/runs.txt
+
+# Sign-off
+test: designs
+	$(SIGNOFF_TEST)
+
+validate:
+	$(SIGNOFF_VALIDATE)
+
+signoff: designs
+	$(SIGNOFF_FULL)
+
+ci:
+	scripts/ci_steps.sh $(CI_TARGETS)
+
+clean:
+	rm -rf $(BUILD)/*

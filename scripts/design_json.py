@@ -1,0 +1,42 @@
+#!/usr/bin/env python3
+# Design descriptions from the file lists
+
+import json
+import sys
+
+TOP = "mitosis_cre"
+
+
+def read_list(path):
+    """Return the source paths of a file list, in order."""
+    paths = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if line and not line.startswith("#") and not line.startswith("//"):
+                paths.append(line)
+    if not paths:
+        sys.exit(f"design_json: {path} lists no sources")
+    return paths
+
+
+def write(path, design):
+    with open(path, "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
+    print(f"design_json: wrote {path} ({len(design['files'])} sources)")
+
+
+# Refresh the sky130 description, which also holds the bench runs for both kits
+sky130_path = f"designs/{TOP}.json"
+with open(sky130_path) as handle:
+    design = json.load(handle)
+design["files"] = read_list("rtl/sky130.f")
+write(sky130_path, design)
+
+# Derive the IHP reference from it
+design["files"] = read_list("rtl/ihp.f")
+design["macros"] = ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"]
+design["platform"] = "ihp-sg13g2"
+design["flow"] = {"config": None, "sdc": [f"constraints/{TOP}_ihp_func.sdc"]}
+write(f"designs/{TOP}_ihp.json", design)
