@@ -1,0 +1,20 @@
+# Tool command lines
+
+# Synthesis: $(call synthesize,KIT,OUT_DIR)
+synthesize = gatesyn tools/synth.tcl $(1) $(2) 2>&1 | tee $(2)/synth.log
+
+# Equivalence: $(call equivalence,KIT,NETLIST,STAGES_DIR,WORK_DIR)
+equivalence = tools/eqcheck_job.sh $(1) $(2) $(3) $(4) 2>&1 | tee $(4).log
+
+# Simulation of one bench run: $(call simulate,PLUSARGS,FILE_LIST)
+SIM_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+simulate = poppy sim -DFUNCTIONAL -DUNIT_DELAY= -v $(SIM_CELLS)/primitives.v -v $(SIM_CELLS)/sky130_fd_sc_hd.v \
+	-f $(2) --top tb_mitosis_cre --threads 2 $(1) +period_ns=12.5
+
+# Sign-off
+SIGNOFF_TEST = signoff run signoff/mitosis_cre.toml --only lock,design,bench
+SIGNOFF_FULL = signoff run signoff/mitosis_cre.toml
+SIGNOFF_VALIDATE = for config in signoff/*.toml; do echo "validate: $$config"; signoff validate $$config; done
+
+# Early check of constraints: $(call signoff_early,CONFIG,NETLIST_OR_DEF)
+signoff_early = signoff run $(1) --early $(2)
