@@ -1,0 +1,268 @@
+# Placed floorplan check
+
+set settings_file flow/settings.tcl
+if {[info exists ::env(CHECK_SETTINGS)]} {
+    set settings_file $::env(CHECK_SETTINGS)
+}
+source $settings_file
+set layout [setting_from_env CHECK_LAYOUT $build_dir/place/$design.odb]
+puts "check_floorplan: $layout with $settings_file"
+
+set passed 0
+set failed 0
+proc result {ok message} {
+    if {$ok} {
+        incr ::passed
+        puts "  ok    $message"
+    } else {
+        incr ::failed
+        puts "  FAIL  $message"
+    }
+}
+
+# Read the layout
+if {![file exists $layout]} {
+    puts "check_floorplan: $layout is missing"
+    exit 1
+}
+if {[file extension $layout] eq ".odb"} {
+    read_db $layout
+} else {
+    read_physical_views
+    read_def $layout
+}
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_w [expr {[$core dx] / $dbu}]
+set core_h [expr {[$core dy] / $dbu}]
+
+# Utilization and aspect ratio
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {__(fill|decap)_} [$master getName]]} {
+        continue
+    }
+    set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+}
+set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
+result [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+    [format "utilization %.2f %% (%.0f %s %d %%)" $utilization $target_utilization "+/-" $utilization_tolerance]
+set ratio [expr {$core_w / $core_h}]
+result [expr {abs($ratio / $aspect_ratio - 1.0) <= $aspect_tolerance}] \
+    [format "core %.2f x %.2f um, aspect %.4f (%.2f within %.0f %%)" $core_w $core_h $ratio $aspect_ratio \
+        [expr {100 * $aspect_tolerance}]]
+
+# Macro rows and orientation
+set macros [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst isBlock] && [regexp {^([^/.\\]+)} [$inst getName] -> wrapper]} {
+        dict set macros $wrapper $inst
+    }
+}
+set row_depth 0
+foreach inst [dict values $macros] {
+    set row_depth [expr {max($row_depth, [[$inst getMaster] getHeight])}]
+}
+set row_depth [expr {$row_depth + round(($edge_channel + $gcell_pitch) * $dbu)}]
+set rows [dict create north [list $north_row R0 [expr {[$core yMax] - $row_depth}] [$core yMax]] \
+    south [list [concat $south_row_west $south_row_east] MX [$core yMin] [expr {[$core yMin] + $row_depth}]]]
+set north_ly [$core yMax]
+set south_uy [$core yMin]
+dict for {row plan} $rows {
+    lassign $plan wrappers orient row_ly row_uy
+    set previous_x -1
+    foreach wrapper $wrappers {
+        if {![dict exists $macros $wrapper]} {
+            result 0 "$wrapper has no macro"
+            continue
+        }
+        set inst [dict get $macros $wrapper]
+        set box [$inst getBBox]
+        set in_row [expr {[$box yMin] >= $row_ly && [$box yMax] <= $row_uy && [$box xMin] > $previous_x}]
+        result $in_row [format "%s in the %s row at (%.2f, %.2f)" $wrapper $row \
+            [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]]
+        result [expr {[$inst getOrient] eq $orient}] "$wrapper oriented [$inst getOrient], planned $orient"
+        set previous_x [$box xMin]
+        if {!$in_row} {
+            continue
+        }
+        if {$row eq "north"} {
+            set north_ly [expr {min($north_ly, [$box yMin])}]
+        } else {
+            set south_uy [expr {max($south_uy, [$box yMax])}]
+        }
+    }
+}
+set gap_lx [[[dict get $macros [lindex $south_row_west end]] getBBox] xMax]
+set gap_ux [[[dict get $macros [lindex $south_row_east 0]] getBBox] xMin]
+set gap [expr {($gap_ux - $gap_lx) / $dbu}]
+result [expr {$gap >= $min_pin_gap}] [format "south pin gap %.2f um (at least %d)" $gap $min_pin_gap]
+
+# Standard cells in macro halos
+set halo [expr {round($macro_halo * $dbu)}]
+set keepouts {}
+foreach inst [dict values $macros] {
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set intruders {}
+foreach inst [$block getInsts] {
+    if {[$inst isBlock] || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach keepout $keepouts {
+        lassign $keepout lx ly ux uy
+        if {[$box xMin] < $ux && [$box xMax] > $lx && [$box yMin] < $uy && [$box yMax] > $ly} {
+            lappend intruders [$inst getName]
+            break
+        }
+    }
+}
+result [expr {[llength $intruders] == 0}] "[llength $intruders] standard cells in macro halos [lrange $intruders 0 4]"
+
+# Pin sides
+set sides [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    set box [$bterm getBBox]
+    if {[$box xMin] <= [$die xMin]} {
+        set side west
+    } elseif {[$box xMax] >= [$die xMax]} {
+        set side east
+    } elseif {[$box yMin] <= [$die yMin]} {
+        set side south
+    } elseif {[$box yMax] >= [$die yMax]} {
+        set side north
+    } else {
+        set side inside
+    }
+    switch -glob -- $name {
+        cap_* - scan_* {
+            set ok [expr {$side eq "west" && [$box yMin] >= $south_uy && [$box yMax] <= $north_ly}]
+            set want "west at band height"
+        }
+        res_* {
+            set ok [expr {$side eq "east" && [$box yMin] >= $south_uy && [$box yMax] <= $north_ly}]
+            set want "east at band height"
+        }
+        default {
+            set ok [expr {$side eq "south" && [$box xMin] >= $gap_lx && [$box xMax] <= $gap_ux}]
+            set want "south in the pin gap"
+        }
+    }
+    if {!$ok} {
+        dict lappend sides $want $name
+    }
+}
+foreach want {"west at band height" "east at band height" "south in the pin gap"} {
+    set wrong {}
+    if {[dict exists $sides $want]} {
+        set wrong [dict get $sides $want]
+    }
+    result [expr {[llength $wrong] == 0}] "[llength $wrong] pins meant for $want elsewhere [lrange $wrong 0 4]"
+}
+
+# Find the next scan element behind a net, through buffers and inverters
+proc next_scan_element {net} {
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue] > 0 && [llength $seen] < 64} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || $net in $seen} {
+            continue
+        }
+        lappend seen $net
+        set bterm [$net get1stBTerm]
+        if {$bterm ne "NULL" && [string match "scan_out*" [$bterm getName]]} {
+            return [list end $bterm]
+        }
+        set repeaters {}
+        foreach iterm [$net getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {$pin eq "SCD"} {
+                return [list flop $inst]
+            }
+            if {$pin eq "D" && $master eq $::lockup_cell} {
+                return [list lockup $inst]
+            }
+            if {$pin eq "A" && [regexp {__(clk)?(buf|inv)_} $master]} {
+                lappend repeaters $inst
+            }
+        }
+        foreach inst $repeaters {
+            foreach output {X Y} {
+                set iterm [$inst findITerm $output]
+                if {$iterm ne "NULL"} {
+                    lappend queue [$iterm getNet]
+                }
+            }
+        }
+    }
+    return {}
+}
+
+# Trace the scan chains from their inputs
+set chain_lengths {}
+set chain_ends {}
+set chained 0
+for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set flops 0
+    set last ""
+    set ended 0
+    for {set step 0} {$step < 100000} {incr step} {
+        lassign [next_scan_element $net] kind element
+        if {$kind eq "end"} {
+            set ended 1
+            break
+        } elseif {$kind eq "flop"} {
+            incr flops
+            set last [$element getName]
+        } elseif {$kind ne "lockup"} {
+            break
+        }
+        set net [[$element findITerm Q] getNet]
+    }
+    if {$ended} {
+        lappend chain_lengths $flops
+        lappend chain_ends $last
+        incr chained $flops
+    } else {
+        puts "  note  scan_in\[$index\] reaches no scan_out"
+    }
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+        incr scan_flops
+    }
+}
+result [expr {[llength $chain_lengths] == $scan_chains}] \
+    "[llength $chain_lengths] scan chains (want $scan_chains), lengths $chain_lengths"
+if {[llength $chain_lengths] > 0} {
+    set spread [expr {[tcl::mathfunc::max {*}$chain_lengths] - [tcl::mathfunc::min {*}$chain_lengths]}]
+} else {
+    set spread 0
+}
+result [expr {[llength $chain_lengths] > 0 && $spread <= 1}] "chain lengths differ by $spread flops"
+result [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on a chain"
+set bad_ends [lmap end $chain_ends {expr {[string match $first_stage_pattern $end] ? $end : [continue]}}]
+result [expr {[llength $bad_ends] == 0}] "[llength $bad_ends] chains end on a synchronizer first stage"
+
+# Signal routing layers
+result [expr {$signal_layers eq "met1-met4"}] "signal routing layers $signal_layers (met1-met4)"
+
+puts "check_floorplan: $passed passed, $failed failed"
+if {$failed > 0} {
+    exit 1
+}
