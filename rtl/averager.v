@@ -186,10 +186,13 @@ module averager #(parameter LANES = 8) (
       update_tap <= tap_pipe[2];
   end
 
+  // Pad the taps to 16 lanes, so that every lane index selects defined bits
+  wire [16*32-1:0] padded_taps = {{(16-LANES)*32{1'b0}}, fold_taps};
+
   // Take the difference to the stored average
   always @(posedge gclk) begin
     if (read_pipe[1])
-      tap_value <= fold_taps[lane_pipe[1]*32 +: 32];
+      tap_value <= padded_taps[lane_pipe[1]*32 +: 32];
     if (read_pipe[2]) begin
       diff_i <= {tap_value[31], tap_value[31:16]} - {old_word[31], old_word[31:16]};
       diff_q <= {tap_value[15], tap_value[15:0]} - {old_word[15], old_word[15:0]};
