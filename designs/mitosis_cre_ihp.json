@@ -62,7 +62,8 @@
       "+test=both_resets",
       "+test=errors",
       "+test=clear",
-      "+test=framing"
+      "+test=framing",
+      "+test=drain"
     ]
   },
   "spec": "doc/specification.rst",

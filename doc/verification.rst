@@ -125,9 +125,15 @@ Checks in every run
        ``ring_clk`` cycle later with every field unchanged. Frames may be
        lost only while the ring is in reset and for four edges after it.
    * - Own frames
-     - An access to a ring-side register (0x000 to 0x004) is served in its
-       pass. An unserved frame comes back unchanged. A served write keeps its
-       data. An access that is not served within 400 attempts is a miss.
+     - An access to any address below 0x100 is served in its pass, whether
+       the address is listed or not. An unserved frame comes back unchanged.
+       A served write keeps its data. An access that is not served within
+       400 attempts is a miss.
+   * - Restart
+     - When ENABLE is set again while earlier bursts still owe result words,
+       no sample is accepted until the last of those words has been sent,
+       because the engine starts only from idle and the core is not idle
+       while words are queued.
    * - Watchdog
      - A run that is still going after 4 ms of simulated time fails.
 
@@ -226,8 +232,9 @@ last column are those of the *Mitosis-CRE design review*.
      - Six illegal pairs of BURST_LEN and WIN_OFFSET while the front-end
        offers samples. The legal corners 288/1 and 512/225. A burst whose
        chain index changes at a random sample. Table accesses while running.
-       Fourteen addresses outside the map and writes to six read-only
-       registers. Passing frames in 45% of the ring's cycles.
+       Twenty-two addresses outside the map, on both sides of 0x100 and next
+       to every decoded range, and writes to six read-only registers. Passing
+       frames in 45% of the ring's cycles.
      - CONFIG_ERROR with no start and no sample taken, CHAIN_ERROR with the
        burst still processed, TABLE_ERROR, and each flag cleared by
        ERR_CLEAR. After a refused start, ERR_CLEAR with ENABLE still set
@@ -253,6 +260,24 @@ last column are those of the *Mitosis-CRE design review*.
        discards a whole burst, and DISCARD_COUNT matches. Every burst of the
        single-chain stream gives 16 words.
      - R1
+   * - ``drain``
+     - BURST_LEN 300 and ALIGNED 1. With the result port held, one chain
+       comes twice and two other chains follow. The averager then holds the
+       repeated chain for the back end, and the correlator waits at a pass
+       boundary. The engine is stopped, a twiddle read and a reference write
+       are tried, and ENABLE is set again before the port is released. Then
+       the engine is stopped in a burst while the burst before it is
+       correlated, and enabled again with BURST_LEN 330 and ALIGNED 0 while
+       that burst drains.
+     - STATUS.IDLE and CORE_STATUS.IDLE read 0 while words are held and while
+       bursts drain. RUNNING reads 0 from the stop until the drained words
+       have been sent, even with ENABLE set again. The table accesses answer
+       with error and set TABLE_ERROR. After each restart no sample is
+       accepted before the last drained word. The burst that waited at the
+       pass boundary matches the model, and the search discards the rest of
+       the dropped burst. A twiddle read answers without error once the
+       engine is stopped and idle.
+     - DR2, DR3, R2
 
 Running the bench
 =================
@@ -302,3 +327,8 @@ Some rules cannot be reached or placed from the ports:
   after the shift. The model keeps both clamps as specified.
 * REQ_BUSY is read only after 10 or more ``ring_clk`` cycles without an
   access, because it may still show the handshake of the access just before.
+* A read of IDLE takes several ``ring_clk`` cycles, so a wrong IDLE that lasts
+  only a few ``clk`` cycles is seen through the start that it lets through.
+  The ``drain`` run sets ENABLE early for this reason.
+* The delay from ENABLE to the start is not specified, so a start that comes
+  a few ``clk`` cycles late is not detected.
