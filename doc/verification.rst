@@ -322,9 +322,12 @@ Some rules cannot be reached or placed from the ports:
   outside, so the ``clear`` run lands its CLEAR well inside the fourth pass.
 * DISCARD_COUNT saturating at 65,535 would need a run of 65,536 samples of
   one chain in search mode, so it is not driven.
-* The clamps of the DFT output to 24 bits and of the gain to 65,535 cannot
-  be reached with 16-bit taps. The largest DFT sum is 2^36, which is 2^22
-  after the shift. The model keeps both clamps as specified.
+* The clamp of the DFT output to 24 bits cannot be reached with 16-bit taps.
+  The largest DFT sum is 2^36, which is 2^22 after the shift. The model keeps
+  the clamp as specified.
+* The gain clamp at 65,535 acts only on groups whose magnitude exceeds about
+  636,000 (2^20 / 1.6468). No run is known to reach it, because the bench's
+  channels keep their strongest tap below half scale.
 * REQ_BUSY is read only after 10 or more ``ring_clk`` cycles without an
   access, because it may still show the handshake of the access just before.
 * A read of IDLE takes several ``ring_clk`` cycles, so a wrong IDLE that lasts
@@ -332,3 +335,39 @@ Some rules cannot be reached or placed from the ports:
   The ``drain`` run sets ENABLE early for this reason.
 * The delay from ENABLE to the start is not specified, so a start that comes
   a few ``clk`` cycles late is not detected.
+
+Surviving mutants
+=================
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic. The bench catches 29 and 16 of them (the bars are 26 and 14).
+These five survive, and none of them can change what is seen at the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Why no port shows it
+   * - ``update_pipe`` of the averager without reset
+     - Its clock gate is open during reset and its input comes from a reset
+       register, so it is 0 after two ``clk`` edges of a reset that lasts at
+       least 32.
+   * - The averager's clock-gate enable stuck at 1
+     - When the real gate closes, nothing in the averager is pending, so the
+       extra edges reload the same values and cost only power.
+   * - ``memory_write`` stuck at 0 on the way to the acknowledge state of
+       ``reg_bridge``
+     - A table write then passes two more states after its acknowledge is
+       raised, and the data that they reload is never returned for a write.
+       A start that arrives in those two cycles would be 2 ``clk`` cycles
+       later, and no start latency is specified.
+   * - The divider term of the peak finder's idle stuck at 0
+     - The divider runs within the DFT's 256-cycle chain, whose own busy flag
+       keeps the core from being idle.
+   * - ``twd_enable`` of ``reg_bridge`` without reset
+     - It can stay high for the first cycle of a reset only, which makes one
+       read of the twiddle memory whose data nothing uses.
+
+The reasons for the third and fourth rows were confirmed by a probe run that
+looked inside the design and is not part of the repository.
