@@ -142,6 +142,20 @@ IDLE and the three sticky flags with the model, and compare ``BURST_COUNT``,
 ``DISCARD_COUNT`` and the whole peak table. For an entry that the model
 holds invalid, only the valid bit is compared.
 
+Power-on
+--------
+
+The ports mean nothing until reset has been held for its minimum length with
+both clocks running. The reset synchronizers have no asynchronous clear, so
+the port flops keep their power-up values for the first few edges of each
+clock. The bench therefore judges no output of a domain until that domain's
+reset pin has been low for three rising edges of its clock. Until then it
+samples no transfer on the capture or result port, checks no returned frame,
+and ignores changes between edges and unknown values. From that edge on,
+every check above applies for the rest of the run, through later resets too.
+This matters on netlists, which the sign-off starts with every flop, memory
+and bench variable at random values or at all ones.
+
 Runs
 ====
 
