@@ -4,8 +4,16 @@ source flow/settings.tcl
 set out [stage_dir place]
 
 read_db $build_dir/pdn/$design.odb
-read_timing_views
-read_sdc $func_sdc
+read_corner_views {ss}
+
+# Read the constraints and stop on any name that matches nothing
+set sdc_messages [read_modes {ss}]
+set unmatched [regexp -all -line {not found} $sdc_messages]
+if {$unmatched > 0} {
+    error "place: $unmatched constraints in [dict values $modes] match nothing"
+}
+free_scan_enable
+
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -20,6 +28,33 @@ report_design_area
 # Stitch the scan chains by location and buffer scan_en
 source flow/scan_stitch.tcl
 
+# Put a buffer at every port but the clocks, whose tree starts at the port
+# Ports held by case analysis are skipped by the port buffering and get theirs one by one.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set block [ord::get_db_block]
+set clock_ports [lmap clock [all_clocks] {get_name [lindex [get_property $clock sources] 0]}]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT" \
+        || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {__(clk)?buf_} [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        set port [$bterm getName]
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer \
+            -buffer_name [string map {[ _ ] {}} $port]_port -net_name [string map {[ _ ] {}} $port]_buffered
+        incr port_buffers
+    }
+}
+puts "place: $port_buffers inputs under case analysis buffered"
+
 # Give every tie load its own tie cell
 foreach tie $tie_cells {
     repair_tie_fanout $tie
@@ -29,7 +64,7 @@ foreach tie $tie_cells {
 repair_design
 
 # Keep tie cells off their neighbours to avoid an npc.2 spacing fault
-set_placement_padding -masters [lindex [split [lindex $tie_cells 0] /] 0] -left 1 -right 1
+set_placement_padding -masters $tie_padding_masters -left 1 -right 1
 detailed_placement
 check_placement -verbose
 report_design_area
@@ -38,16 +73,90 @@ report_design_area
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $out/timing_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 3 > $out/timing_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
-set wns [sta::worst_slack -max]
-set tns [sta::total_negative_slack -max]
 set summary [open $out/timing_summary.rpt w]
-puts $summary "setup wns [format %.3f $wns] ns"
-puts $summary "setup tns [format %.3f $tns] ns"
+foreach mode [dict keys $modes] {
+    set scene [lindex [corner_scenes ss] [lsearch [dict keys $modes] $mode]]
+    set wns [worst_slack -max -corner $scene]
+    set tns [total_negative_slack -max -corner $scene]
+    puts $summary [format "%-18s %.3f" ${mode}_setup_wns $wns]
+    puts $summary [format "%-18s %.3f" ${mode}_setup_tns $tns]
+    puts [format "place: %s setup WNS %.3f ns, TNS %.3f ns at ss" $mode $wns $tns]
+}
 close $summary
-puts "place: setup WNS [format %.3f $wns] ns, TNS [format %.3f $tns] ns at the slow corner"
+
+# Stop on a gap in the constraints of any mode, read again as written
+# Shift bounds the functional ports by set_max_delay alone, so only the main
+# mode is held to port delays.
+read_modes {ss}
+foreach mode [dict keys $modes] {
+    set_mode $mode
+    set checks {}
+    if {$mode ne [lindex [dict keys $modes] 0]} {
+        set checks {-unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
+    }
+    check_setup -verbose {*}$checks > $out/check_setup_$mode.rpt
+    set gaps [string trim [read_text $out/check_setup_$mode.rpt]]
+    if {$gaps ne ""} {
+        puts $gaps
+        error "place: the $mode constraints leave gaps, listed in $out/check_setup_$mode.rpt"
+    }
+}
+set_mode [lindex [dict keys $modes] 0]
+
+# Stop on a macro off the grid, outside the core or over another
+set core [$block getCoreArea]
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set macro_boxes {}
+set macro_faults 0
+foreach inst [$block getInsts] {
+    if {![$inst isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        puts "place: macro $name is [$inst getPlacementStatus], not fixed"
+        incr macro_faults
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        puts "place: macro $name lies outside the core"
+        incr macro_faults
+    }
+    if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+        puts "place: macro $name is off the manufacturing grid"
+        incr macro_faults
+    }
+    foreach other $macro_boxes {
+        lassign $other other_name lx ly ux uy
+        if {[$box xMin] < $ux && [$box xMax] > $lx && [$box yMin] < $uy && [$box yMax] > $ly} {
+            puts "place: macro $name overlaps $other_name"
+            incr macro_faults
+        }
+    }
+    lappend macro_boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+if {$macro_faults > 0} {
+    error "place: $macro_faults macro placement faults"
+}
+puts "place: [llength $macro_boxes] macros fixed, on the grid, inside the core and apart"
+
+# Stop on a supply pin without a net
+global_connect
+set floating {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $floating] > 0} {
+    error "place: [llength $floating] supply pins have no net, such as [lrange $floating 0 4]"
+}
+check_power_grid -net $power_net
+check_power_grid -net $ground_net
+puts "place: every supply pin is on its net, and both grids are joined up"
 
 # Save the stage
 write_db $out/$design.odb

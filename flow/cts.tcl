@@ -1,0 +1,64 @@
+# Clock tree
+
+source flow/settings.tcl
+set out [stage_dir cts]
+set started [clock seconds]
+
+read_db $build_dir/place/$design.odb
+read_corner_views {ss ff}
+read_modes {ss ff}
+free_scan_enable
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Build both trees
+# The SRAM clock pins stay on the tree as sinks, so that it balances them with
+# the registers. Hung on a register leaf after the tree, the pins in the outer
+# channels took up to 0.9 ns of slew at ss through their long wires.
+set_placement_padding -masters $tie_padding_masters -left 1 -right 1
+clock_tree_synthesis -buf_list $clock_buffers -no_inverters -max_skew $max_skew
+report_cts -out_file $out/cts.rpt
+
+# Take port budgets from the built tree
+set ::clock_tree_built 1
+read_modes {ss ff}
+free_scan_enable
+estimate_parasitics -placement
+
+# Repair at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew -digits 3 > $out/clock_skew.rpt
+report_clock_latency -digits 3 > $out/clock_latency.rpt
+
+# Check the SRAM clock arrivals against the registers' mean
+set mean [mean_register_arrival clk ss]
+set report [open $out/sram_clocks.rpt w]
+puts $report [format "%-28s %9s %9s %9s" pin arrival offset slew]
+puts $report [format "%-28s %9.3f" "registers of clk, mean" $mean]
+set off_window {}
+foreach pin [get_pins */u_sram/clk*] {
+    set arrival [rise_arrival $pin clk ss]
+    set offset [expr {$arrival - $mean}]
+    puts $report [format "%-28s %9.3f %9.3f %9.3f" [get_full_name $pin] $arrival $offset [get_property $pin slew_max]]
+    if {abs($offset) > $sram_clock_window} {
+        lappend off_window [get_full_name $pin]
+    }
+}
+close $report
+if {[llength $off_window] > 0} {
+    error "cts: [llength $off_window] SRAM clock pins lie over $sram_clock_window ns from the registers' mean: $off_window"
+}
+puts "cts: every SRAM clock pin within $sram_clock_window ns of the registers' mean arrival of [format %.3f $mean] ns at ss"
+
+report_stage cts $out $started
+
+# Save the stage
+write_db $out/$design.odb
+write_def $out/$design.def
+puts "cts: written to $out"
