@@ -12,9 +12,23 @@ simulate = poppy sim -DFUNCTIONAL -DUNIT_DELAY= -v $(SIM_CELLS)/primitives.v -v 
 	-f $(2) --top tb_mitosis_cre --threads 2 $(1) +period_ns=12.5
 
 # Sign-off
-SIGNOFF_TEST = signoff run signoff/mitosis_cre.toml --only lock,design,bench
+SIGNOFF_TEST = signoff run signoff/mitosis_cre.toml --only lock,design,bench,mutants -j 8
 SIGNOFF_FULL = signoff run signoff/mitosis_cre.toml
 SIGNOFF_VALIDATE = for config in signoff/*.toml; do echo "validate: $$config"; signoff validate $$config; done
 
-# Early check of constraints: $(call signoff_early,CONFIG,NETLIST_OR_DEF)
-signoff_early = signoff run $(1) --early $(2)
+# Early check of constraints: $(call signoff_early,CONFIG,NETLIST_OR_DEF,OUT_DIR)
+signoff_early = signoff run $(1) --early $(2) -j 8 --out $(3)
+
+# Hand-off views of the final layout, one session for each corner
+.PHONY: handoff
+handoff: $(BUILD)/final/mitosis_cre.gds $(BUILD)/synth/mitosis_cre.sdc
+	for corner in ss tt ff; do \
+	    HANDOFF_CORNER=$$corner laypnr -threads 4 -no_splash -exit -log $(BUILD)/handoff/handoff_$$corner.log \
+	        flow/handoff.tcl || exit 1; \
+	done
+	ls -l $(BUILD)/handoff
+
+# Unplaced DEF of the IHP reference netlist, for the sign-off's netlist checks
+$(BUILD)/synth_ihp/mitosis_cre.def: $(BUILD)/synth_ihp/mitosis_cre.v scripts/netlist_def.tcl
+	NETLIST=$< NETLIST_DEF=$@ laypnr -threads 4 -no_splash -exit -log $(BUILD)/synth_ihp/netlist_def.log \
+	    scripts/netlist_def.tcl
