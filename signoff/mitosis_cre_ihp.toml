@@ -3,6 +3,8 @@ design = "designs/mitosis_cre_ihp.json"
 
 [files]
 synth = "build/synth_ihp/mitosis_cre.v"
+# The reference is never placed: this DEF holds the synthesized netlist in an outline, for the netlist checks
+def = "build/synth_ihp/mitosis_cre.def"
 
 # Modes
 [[mode]]
@@ -48,3 +50,14 @@ reason = "the response is held while the acknowledge is up, and the ring reads i
 scheme = "synchroniser"
 from = ["u_reg_bridge/ack_reg", "u_reg_bridge/idle_level", "u_reg_bridge/reset_level"]
 reason = "acknowledge, IDLE and CORE_RESET levels, each into its own sync_2ff"
+
+# Scan ports of the reference
+[[allow]]
+what = "constant_output"
+names = ["scan_out*"]
+reason = "the IHP reference is never scan-stitched, so its scan outputs keep the RTL's tie to 0"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in*"]
+reason = "the IHP reference is never scan-stitched, so nothing reads its scan inputs"
