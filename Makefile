@@ -10,7 +10,7 @@ TOP := mitosis_cre
 BUILD := build
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all test ci designs synth synth-ihp ihp-check equivalence early-synth early-synth-ihp sim signoff validate clean FORCE
+.PHONY: all test ci designs synth synth-ihp ihp-check equivalence equivalence-place early-synth early-synth-ihp early-place sim signoff validate clean FORCE
 
 all: synth
 
@@ -33,7 +33,8 @@ $(STAMPS)/%.sha256: FORCE $$(INPUTS_$$*)
 FORCE:
 
 # Checks of every landing, which the layout stages extend
-CI_TARGETS := test synth early-synth equivalence synth-ihp ihp-check early-synth-ihp
+CI_TARGETS := test synth early-synth equivalence synth-ihp ihp-check early-synth-ihp \
+	floorplan scan pdn place layout-check layout-check-case early-place equivalence-place
 
 # Tool command lines, and the layout stages
 include $(sort $(wildcard tools/*.mk))
@@ -90,11 +91,25 @@ $(BUILD)/equivalence/passed: $(STAMPS)/equivalence.sha256
 	touch $@
 
 # Constraints and limits on the synthesized netlists
+# Equivalence of the placed netlist, scan included, and the RTL
+INPUTS_equivalence_place = $(BUILD)/place/$(TOP).v rtl/sky130.f $(RTL_SKY130) tools/eqcheck_job.sh
+COMMAND_equivalence_place = $(call equivalence,sky130,$(BUILD)/place/$(TOP).v,$(BUILD)/synth/stages,$(BUILD)/equivalence_place)
+
+equivalence-place: $(BUILD)/equivalence_place/passed
+
+$(BUILD)/equivalence_place/passed: $(STAMPS)/equivalence_place.sha256
+	$(COMMAND_equivalence_place)
+	touch $@
+
+# Constraints and taps on the placed design
+early-place: place
+	$(call signoff_early,signoff/$(TOP).toml,$(BUILD)/place/$(TOP).def,$(BUILD)/signoff_early/place)
+
 early-synth: $(BUILD)/synth/$(TOP).v
-	$(call signoff_early,signoff/$(TOP).toml,$<)
+	$(call signoff_early,signoff/$(TOP).toml,$<,$(BUILD)/signoff_early/synth)
 
 early-synth-ihp: $(BUILD)/synth_ihp/$(TOP).v
-	$(call signoff_early,signoff/$(TOP)_ihp.toml,$<)
+	$(call signoff_early,signoff/$(TOP)_ihp.toml,$<,$(BUILD)/signoff_early/synth_ihp)
 
 # Every bench run in the simulator
 BENCH_FIELD = python3 -c 'import json, sys; print("\n".join(json.load(open("designs/$(TOP).json"))["bench"][sys.argv[1]]))'
@@ -106,6 +121,56 @@ sim: designs
 	$(BENCH_FIELD) files >> $(BUILD)/sim/files.f
 	$(BENCH_FIELD) plusargs > $(BUILD)/sim/runs.txt
 	while read -r run; do echo "sim: $$run"; $(call simulate,$$run,$(BUILD)/sim/files.f) < /dev/null; done < $(BUILD)/sim/runs.txt
+
+# Project checks beside sign-off
+
+CHECKS := $(BUILD)/checks
+CI_TARGETS += scan-shift-check scan-shift-check-case xcheck xcheck-case compare-streams compare-streams-case
+
+.PHONY: scan-shift-check scan-shift-check-case xcheck xcheck-case compare-streams compare-streams-case
+
+# Netlist of the placed layout (SCAN_DIR=$(BUILD)/final for the final one) and the chain listing
+SCAN_DIR ?= $(BUILD)/place
+SCAN_NETLIST := $(SCAN_DIR)/$(TOP).v
+SCAN_CHAINS ?= $(BUILD)/place/scan_chains.txt
+
+$(SCAN_NETLIST): $(SCAN_DIR)/$(TOP).odb scripts/export_netlist.tcl
+	$(call write_layout_netlist,$<,$@)
+
+# Shift every scan chain, then two damaged copies that must fail
+scan-shift-check: $(SCAN_NETLIST) tb/tb_scan_shift.sv scripts/scan_shift_check.py
+	python3 scripts/scan_shift_check.py --netlist $< --chains $(SCAN_CHAINS) --work $(CHECKS)/scan_shift \
+	    -- $(call check_sim_sky130,$(CHECKS)/scan_shift/files.f,tb_scan_shift)
+
+scan-shift-check-case: $(SCAN_NETLIST) tb/tb_scan_shift.sv scripts/scan_shift_check.py
+	for damage in cut short; do \
+	    python3 scripts/scan_shift_check.py --netlist $< --chains $(SCAN_CHAINS) --damage $$damage \
+	        --work $(CHECKS)/scan_shift_$$damage \
+	        -- $(call check_sim_sky130,$(CHECKS)/scan_shift_$$damage/files.f,tb_scan_shift) || exit 1; \
+	done
+
+# Control outputs known from the end of reset, on the RTL and the netlist, then a netlist that must fail
+xcheck: $(BUILD)/synth/$(TOP).v tb/tb_xcheck.sv scripts/xcheck.py
+	python3 scripts/xcheck.py --sources rtl/sky130.f --work $(CHECKS)/xcheck_rtl \
+	    -- $(call check_sim_sky130,$(CHECKS)/xcheck_rtl/files.f,tb_xcheck)
+	python3 scripts/xcheck.py --netlist $< --work $(CHECKS)/xcheck_netlist \
+	    -- $(call check_sim_sky130,$(CHECKS)/xcheck_netlist/files.f,tb_xcheck)
+
+xcheck-case: $(BUILD)/synth/$(TOP).v tb/tb_xcheck.sv scripts/xcheck.py
+	python3 scripts/xcheck.py --netlist $< --damage cap_ready --work $(CHECKS)/xcheck_case \
+	    -- $(call check_sim_sky130,$(CHECKS)/xcheck_case/files.f,tb_xcheck)
+
+# Identical result streams from the sky130 and IHP netlists, then a changed stream that must fail
+STREAM_NETLISTS := $(BUILD)/synth/$(TOP).v $(BUILD)/synth_ihp/$(TOP).v
+compare_streams = python3 scripts/compare_streams.py --sky130 $(word 1,$(STREAM_NETLISTS)) \
+	--ihp $(word 2,$(STREAM_NETLISTS)) --work $(1) \
+	--sky130-command '$(call check_sim_sky130_bench,$(1)/sky130.f)' --ihp-command '$(call check_sim_ihp_bench,$(1)/ihp.f)'
+
+compare-streams: $(STREAM_NETLISTS) tb/tb_result_monitor.sv scripts/compare_streams.py
+	$(call compare_streams,$(CHECKS)/streams)
+
+compare-streams-case: $(STREAM_NETLISTS) tb/tb_result_monitor.sv scripts/compare_streams.py
+	$(call compare_streams,$(CHECKS)/streams_case) --runs '+test=random +seed=1' --damage
 
 # Sign-off
 test: designs
