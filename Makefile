@@ -81,7 +81,7 @@ ihp-check: $(BUILD)/synth_ihp/$(TOP).v
 	@grep -q '^ihp-check: PASS' $(BUILD)/synth_ihp/timing.log
 
 # Equivalence of the synthesized netlist and the RTL
-INPUTS_equivalence = $(BUILD)/synth/$(TOP).v rtl/sky130.f $(RTL_SKY130) tools/eqcheck_job.sh
+INPUTS_equivalence = $(BUILD)/synth/$(TOP).v rtl/sky130.f $(RTL_SKY130) tools/equivalence_job.sh
 COMMAND_equivalence = $(call equivalence,sky130,$(BUILD)/synth/$(TOP).v,$(BUILD)/synth/stages,$(BUILD)/equivalence)
 
 equivalence: $(BUILD)/equivalence/passed
@@ -92,7 +92,7 @@ $(BUILD)/equivalence/passed: $(STAMPS)/equivalence.sha256
 
 # Constraints and limits on the synthesized netlists
 # Equivalence of the placed netlist, scan included, and the RTL
-INPUTS_equivalence_place = $(BUILD)/place/$(TOP).v rtl/sky130.f $(RTL_SKY130) tools/eqcheck_job.sh
+INPUTS_equivalence_place = $(BUILD)/place/$(TOP).v rtl/sky130.f $(RTL_SKY130) tools/equivalence_job.sh
 COMMAND_equivalence_place = $(call equivalence,sky130,$(BUILD)/place/$(TOP).v,$(BUILD)/synth/stages,$(BUILD)/equivalence_place)
 
 equivalence-place: $(BUILD)/equivalence_place/passed

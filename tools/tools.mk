@@ -4,7 +4,7 @@
 synthesize = gatesyn tools/synth.tcl $(1) $(2) 2>&1 | tee $(2)/synth.log
 
 # Equivalence: $(call equivalence,KIT,NETLIST,STAGES_DIR,WORK_DIR)
-equivalence = tools/eqcheck_job.sh $(1) $(2) $(3) $(4) 2>&1 | tee $(4).log
+equivalence = tools/equivalence_job.sh $(1) $(2) $(3) $(4) 2>&1 | tee $(4).log
 
 # Simulation of one bench run: $(call simulate,PLUSARGS,FILE_LIST)
 SIM_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Netlist against RTL equivalence job
 
-# Usage, from the repository root: tools/eqcheck_job.sh sky130|ihp NETLIST STAGES_DIR WORK_DIR
+# Usage, from the repository root: tools/equivalence_job.sh sky130|ihp NETLIST STAGES_DIR WORK_DIR
 set -euo pipefail
 
 kit=$1
@@ -25,7 +25,7 @@ case $kit in
         file_list=rtl/ihp.f
         ;;
     *)
-        echo "eqcheck_job: unknown kit '$kit'" >&2
+        echo "equivalence_job: unknown kit '$kit'" >&2
         exit 5
         ;;
 esac
@@ -33,12 +33,12 @@ libraries=$(realpath $cells $srams)
 sources=$(grep -v -e '^\s*$' -e '^\s*#' -e '^\s*//' "$file_list")
 
 # Start from an empty folder, with the inputs one level down
-echo "eqcheck_job: preparing $work"
+echo "equivalence_job: preparing $work"
 rm -rf "$work"
 mkdir -p "$work/in"
 
 # Write the reference without the scan outputs, which only the netlist drives
-echo "eqcheck_job: writing the reference from $file_list"
+echo "equivalence_job: writing the reference from $file_list"
 lib_args=()
 for library in $libraries; do
     lib_args+=(--lib "$library")
@@ -48,7 +48,7 @@ gatesyn ref --top $top "${lib_args[@]}" --remove-port scan_out --findings "$work
 touch "$work/in/ref.v.boxes"
 
 # Copy the netlist with scan_out turned into an inner wire
-echo "eqcheck_job: copying $netlist without scan_out"
+echo "equivalence_job: copying $netlist without scan_out"
 python3 - "$netlist" "$work/in/net.v" $top <<'EOF'
 import re
 import sys
@@ -63,7 +63,7 @@ header = re.sub(r",\s*scan_out\b", "", body[:header_end])
 header = re.sub(r"\bscan_out\s*,\s*", "", header)
 rest = re.sub(r"^(\s*)output(\s+(?:wire\s+)?\[7:0\]\s+scan_out\s*;)", r"\1wire\2", body[header_end:], flags=re.M)
 if "output" in rest and re.search(r"output\b[^;]*\bscan_out\b", rest):
-    sys.exit("eqcheck_job: scan_out declaration not recognized")
+    sys.exit("equivalence_job: scan_out declaration not recognized")
 open(target, "w").write(text[:start.start()] + header + rest + text[end:])
 EOF
 
@@ -74,7 +74,7 @@ cp -r "$stages" "$work/in/stages"
 golden_x=free
 if grep -E -q '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
     golden_x=dont_care
-    echo "eqcheck_job: the reference holds x, so golden_x is dont_care:"
+    echo "equivalence_job: the reference holds x, so golden_x is dont_care:"
     grep -E '^(x|undriven|full_case|parallel_case|warning) ' "$work/in/findings.txt" | sed 's/^/    /'
 fi
 
@@ -101,9 +101,9 @@ log_file: 'eqcheck.log'
 EOF
 
 # Run it in the real folder
-echo "eqcheck_job: running in $work"
+echo "equivalence_job: running in $work"
 cd "$work"
 status=0
 eqcheck --config job.yaml || status=$?
-echo "eqcheck_job: exit $status"
+echo "equivalence_job: exit $status"
 exit $status
