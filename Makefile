@@ -7,9 +7,15 @@ SHELL := bash
 MAKEFLAGS += --no-builtin-rules
 
 TOP := mitosis_cre
+
+# Kit and flow locations, where the environment does not give them
+export PDK_ROOT ?= /opt/pdk
+export PDK ?= sky130A
+export FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
 STAMPS := $(BUILD)/stamps
 
+.PHONY: sram-slew-check sram-slew-check-case own-checks
 .PHONY: all test ci designs synth synth-ihp ihp-check equivalence equivalence-place early-synth early-synth-ihp early-place sim signoff validate clean FORCE
 
 all: synth
@@ -179,8 +185,39 @@ test: designs
 validate:
 	$(SIGNOFF_VALIDATE)
 
-signoff: designs
-	$(SIGNOFF_FULL)
+# Supply feed points from the final layout
+signoff/$(TOP)_power.toml: $(BUILD)/final/$(TOP).def scripts/power_sources.py
+	python3 scripts/power_sources.py $< $@
+
+# SRAM address pins held to the project's own limit, and the bad case that must fail
+SRAM_SLEW_LIMIT := 0.06
+
+sram-slew-check: $(BUILD)/final/$(TOP).gds
+	python3 scripts/sram_slew_check.py $(BUILD)/final/sram_address_slew.rpt $(SRAM_SLEW_LIMIT)
+
+sram-slew-check-case:
+	@if python3 scripts/sram_slew_check.py tests/cases/sram_slew_bad.rpt $(SRAM_SLEW_LIMIT); then \
+	    echo "sram-slew-check-case: the check passed a bad report"; exit 1; \
+	else \
+	    echo "sram-slew-check-case: the check failed the bad report, as it must"; \
+	fi
+
+# Project checks on the final layout, after the sign-off command
+OWN_CHECKS := layout-check clock-report sram-slew-check sram-slew-check-case ihp-check xcheck xcheck-case \
+	compare-streams compare-streams-case
+
+own-checks: $(BUILD)/final/$(TOP).v
+	scripts/ci_steps.sh $(OWN_CHECKS)
+	$(MAKE) scan-shift-check scan-shift-check-case SCAN_DIR=$(BUILD)/final
+
+# Every level from the sources: layout, views, sign-off of both kits, then the project's checks
+signoff: designs final handoff signoff/$(TOP)_power.toml $(BUILD)/synth_ihp/$(TOP).def
+	status=0; \
+	$(SIGNOFF_FULL) || status=1; \
+	$(SIGNOFF_IHP) || status=1; \
+	$(SIGNOFF_IHP_EARLY) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 ci:
 	scripts/ci_steps.sh $(CI_TARGETS)
