@@ -12,7 +12,7 @@ simulate = poppy sim -DFUNCTIONAL -DUNIT_DELAY= -v $(SIM_CELLS)/primitives.v -v 
 	-f $(2) --top tb_mitosis_cre --threads 2 $(1) +period_ns=12.5
 
 # Sign-off
-SIGNOFF_TEST = signoff run signoff/mitosis_cre.toml --only lock,design,bench,mutants -j 8
+SIGNOFF_TEST = signoff run signoff/mitosis_cre.toml --only lock,design,bench,coverage,mutants -j 8
 SIGNOFF_FULL = signoff run signoff/mitosis_cre.toml -j 8
 SIGNOFF_IHP = signoff run signoff/mitosis_cre_ihp.toml --only function,logic -j 8 --out build/signoff/mitosis_cre_ihp
 SIGNOFF_IHP_EARLY = signoff run signoff/mitosis_cre_ihp.toml --early build/synth_ihp/mitosis_cre.v -j 8 --out build/signoff/mitosis_cre_ihp.early
