@@ -204,11 +204,12 @@ sram-slew-check-case:
 
 # Project checks on the final layout, after the sign-off command
 OWN_CHECKS := layout-check clock-report sram-slew-check sram-slew-check-case ihp-check xcheck xcheck-case \
-	compare-streams compare-streams-case
+	compare-streams-case
 
 own-checks: $(BUILD)/final/$(TOP).v
 	scripts/ci_steps.sh $(OWN_CHECKS)
 	$(MAKE) scan-shift-check scan-shift-check-case SCAN_DIR=$(BUILD)/final
+	$(MAKE) compare-streams STREAM_NETLISTS="$(BUILD)/final/$(TOP).v $(BUILD)/synth_ihp/$(TOP).v"
 
 # Every level from the sources: layout, views, sign-off of both kits, then the project's checks
 signoff: designs final handoff signoff/$(TOP)_power.toml $(BUILD)/synth_ihp/$(TOP).def
