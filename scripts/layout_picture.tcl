@@ -13,6 +13,7 @@ if {![file exists $def_file]} {
 read_physical_views
 read_def $def_file
 
-# Draw cells, macros and pins, leaving out the supply nets
-save_image -resolution 2.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} $png_file
+# Draw cells, macros and pins, leaving out the supply nets, at um per pixel
+set resolution [setting_from_env PICTURE_RESOLUTION 2.0]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $png_file
 puts "layout_picture: wrote $png_file"
