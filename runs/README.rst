@@ -1,0 +1,88 @@
+====
+Runs
+====
+
+Each run that decided something has a record in this folder. Setup figures
+are at ss_100C_1v60 and hold figures at ff_n40C_1v95, in ns, in the
+functional mode unless noted. Placement figures are estimates with ideal
+clocks. Every slack through an SRAM rests on its typical-only view and is an
+estimate. ``signoff.csv`` holds the figures of the last recorded sign-off
+(run s02), against which the sign-off's record check compares later runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 14 9 9 9 12 8 17
+
+   * - Run
+     - Commit (RTL / flow)
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - r01
+     - 4f18b96
+     - synthesis, LANES 7, 8, 9
+     - +0.197
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 38,778 cells
+   * - r02
+     - 3253842
+     - testbench, four-state
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 of 10 runs passed
+   * - r03
+     - 3253842 / 16384b8
+     - placement
+     - -0.106
+     - -0.146
+     - not repaired
+     - n/a
+     - n/a
+     - 45.73 % utilization
+   * - r04
+     - 4b1333f / c785255
+     - routed, ECO, GDS
+     - +0.310
+     - 0
+     - +0.106
+     - 0 real tracks (28 edges over adjusted capacity)
+     - 0 router
+     - 2,594,401 um2 design area
+   * - s01
+     - 4b1333f / c785255
+     - whole sign-off, FAIL
+     - +0.719
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 449,616 um2 cells, 45.97 % utilization
+   * - s02
+     - 4b1333f / a344716
+     - whole sign-off, PASS
+     - +0.679
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 468,944 um2 cells, 46.31 % utilization
+
+Records:
+
+* ``r01_trial_synthesis.rst``: cell counts against the lane count, and why
+  LANES stays at 8.
+* ``r02_four_state_bench.rst``: the fresh fold that read unwritten memory.
+* ``r03_first_placement.rst``: the first placement on the designed floorplan.
+* ``r04_first_full_pass.rst``: the first pass to GDS, and timing both modes.
+* ``s01_first_signoff.rst``: the first whole sign-off and its three misses.
+* ``s02_signoff_pass.rst``: the whole sign-off that passed.
