@@ -15,7 +15,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
 STAMPS := $(BUILD)/stamps
 
-.PHONY: sram-slew-check sram-slew-check-case own-checks
+.PHONY: sram-slew-check sram-slew-check-case own-checks doc-images
 .PHONY: all test ci designs synth synth-ihp ihp-check equivalence equivalence-place early-synth early-synth-ihp early-place sim signoff validate clean FORCE
 
 all: synth
@@ -225,3 +225,9 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Pictures of the README and the run records, from the final and global-route layouts
+doc-images: layout-pictures
+	PICTURE_DEF=$(BUILD)/final/$(TOP).def PICTURE_PNG=doc/images/$(TOP)_final.png PICTURE_RESOLUTION=4.0 \
+	    $(PICTURE) scripts/layout_picture.tcl
+	cp $(BUILD)/groute/congestion.png doc/images/congestion_groute.png
