@@ -86,3 +86,5 @@ Records:
 * ``r04_first_full_pass.rst``: the first pass to GDS, and timing both modes.
 * ``s01_first_signoff.rst``: the first whole sign-off and its three misses.
 * ``s02_signoff_pass.rst``: the whole sign-off that passed.
+* ``s02_stage_reports.rst``: stage reports of that layout and the review's
+  layout items.
