@@ -605,13 +605,15 @@ a script of the project.
    * - Core area, (0.507 + 2.089) / 0.46
      - 5.64 mm2
    * - Core outline, 3:2
-     - 2,910 x 1,940 um (planned)
+     - 2,910 x 1,940 um (planned), 2,909.96 x 1,939.36 um built
+   * - Die outline, 3:2
+     - 2,941.24 x 1,961.12 um, 5.768 mm2 (built)
 
 Sizing the outline from the synthesized netlist alone gives a core of
 2,849 um by 1,899 um, which reads about 47.8 % once taps and repair buffers are
 placed. That is why utilization is taken on the placed database. The run
-records give the measured cell area, core and die size, and until then the
-figures in this section are planned values.
+records give the measured cell area. The core and die were fixed at RTL
+freeze at the built values above, which read 46.05 % on the placed database.
 
 Macro rows
 ----------
