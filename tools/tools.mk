@@ -24,6 +24,7 @@ signoff_early = signoff run $(1) --early $(2) -j 8 --out $(3)
 # Hand-off views of the final layout, one session for each corner
 .PHONY: handoff
 handoff: $(BUILD)/final/mitosis_cre.gds $(BUILD)/synth/mitosis_cre.sdc
+	mkdir -p $(BUILD)/handoff
 	for corner in ss tt ff; do \
 	    HANDOFF_CORNER=$$corner laypnr -threads 4 -no_splash -exit -log $(BUILD)/handoff/handoff_$$corner.log \
 	        flow/handoff.tcl || exit 1; \
