@@ -6,11 +6,9 @@ import os
 import re
 import shlex
 import shutil
-import signal
-import subprocess
 import sys
-import threading
-import time
+
+import simulation_run
 
 NAME = "compare_streams"
 RUNS = ["+test=workload", "+test=random +seed=1"]
@@ -31,36 +29,9 @@ def run_name(plusargs):
     return "_".join(re.sub(r"[^A-Za-z0-9]", "", word.split("=", 1)[-1]) for word in plusargs.split())
 
 
-# Run the simulator, echo the bench's verdicts and keep the whole output
+# Run the simulator, echo the bench's lines and keep the whole output
 def simulate(command, log_path, timeout):
-    say(f"simulating, log in {log_path}")
-    started = time.time()
-    lines = []
-    with open(log_path, "w") as log:
-        try:
-            process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                       start_new_session=True)
-        except OSError as error:
-            stop(f"cannot start the simulator: {error}")
-        expired = threading.Event()
-
-        def kill():
-            expired.set()
-            os.killpg(process.pid, signal.SIGKILL)
-
-        timer = threading.Timer(timeout, kill)
-        timer.start()
-        for line in process.stdout:
-            log.write(line)
-            lines.append(line.rstrip("\n"))
-            if re.search(r"MISS|BENCH|FIGURE", line):
-                print("  " + line.rstrip("\n"), flush=True)
-        status = process.wait()
-        timer.cancel()
-    if expired.is_set():
-        stop(f"the simulation ran past {timeout} s")
-    say(f"simulation ended with status {status} after {time.time() - started:.0f} s")
-    return status, lines
+    return simulation_run.simulate(command, log_path, timeout, r"MISS|BENCH|FIGURE", say, stop)
 
 
 def write_stream(path, stream):

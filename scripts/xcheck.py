@@ -5,11 +5,9 @@ import argparse
 import os
 import re
 import shutil
-import signal
-import subprocess
 import sys
-import threading
-import time
+
+import simulation_run
 
 NAME = "xcheck"
 OUTPUTS = ["cap_ready", "res_valid", "ring_out_valid", "ring_out_served", "ring_out_error", "ring_out_write"]
@@ -47,34 +45,7 @@ def damage_netlist(source, target, output, hold_cell):
 
 # Run the simulator, echo the bench's lines and keep the whole output
 def simulate(command, log_path, timeout):
-    say(f"simulating, log in {log_path}")
-    started = time.time()
-    lines = []
-    with open(log_path, "w") as log:
-        try:
-            process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                       start_new_session=True)
-        except OSError as error:
-            stop(f"cannot start the simulator: {error}")
-        expired = threading.Event()
-
-        def kill():
-            expired.set()
-            os.killpg(process.pid, signal.SIGKILL)
-
-        timer = threading.Timer(timeout, kill)
-        timer.start()
-        for line in process.stdout:
-            log.write(line)
-            lines.append(line.rstrip("\n"))
-            if line.startswith("XCHECK"):
-                print("  " + line.rstrip("\n"), flush=True)
-        status = process.wait()
-        timer.cancel()
-    if expired.is_set():
-        stop(f"the simulation ran past {timeout} s")
-    say(f"simulation ended with status {status} after {time.time() - started:.0f} s")
-    return status, lines
+    return simulation_run.simulate(command, log_path, timeout, r"^XCHECK", say, stop)
 
 
 def main():
