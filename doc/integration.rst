@@ -34,6 +34,11 @@ Views
    * - ``mitosis_cre.sdc``
      - The block's functional constraints, files inlined
 
+The IHP reference netlist is ``build/synth_ihp/mitosis_cre.v`` from
+``make synth-ihp``, and ``make ihp-check`` writes its timing report at
+slow_1p08V_125C (``timing_paths.txt``, ``timing_endpoints.txt`` and
+``timing_hold.txt`` beside it) and checks that it holds no sky130 cell.
+
 The timing models were written from constraints without ``set_driving_cell``,
 so their arcs do not count a port driver. The SRAMs have a typical Liberty
 view only, so every model figure on a path through a macro is an estimate,
