@@ -262,7 +262,7 @@ result [expr {[llength $bad_ends] == 0}] "[llength $bad_ends] chains end on a sy
 # Signal routing layers
 result [expr {$signal_layers eq "met1-met4"}] "signal routing layers $signal_layers (met1-met4)"
 
-puts "check_floorplan: $passed passed, $failed failed"
+puts "check_floorplan: $passed of [expr {$passed + $failed}] items hold, $failed do not"
 if {$failed > 0} {
     exit 1
 }
