@@ -76,6 +76,15 @@ estimate. ``signoff.csv`` holds the figures of the last recorded sign-off
      - 0
      - 0
      - 468,944 um2 cells, 46.31 % utilization
+   * - s03
+     - 4b1333f / d51f630
+     - make signoff, clean clone, PASS
+     - +0.679
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - equal to s02
 
 Records:
 
@@ -86,5 +95,6 @@ Records:
 * ``r04_first_full_pass.rst``: the first pass to GDS, and timing both modes.
 * ``s01_first_signoff.rst``: the first whole sign-off and its three misses.
 * ``s02_signoff_pass.rst``: the whole sign-off that passed.
+* ``s03_make_signoff_clean.rst``: make signoff from a clean checkout.
 * ``s02_stage_reports.rst``: stage reports of that layout and the review's
   layout items.

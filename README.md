@@ -24,7 +24,9 @@ The sky130 block is signed off: the whole sign-off run s02 ended with
 SIGNOFF PASS (29 checks passed, none pending) on the layout built from the RTL
 of commit 4b1333f with the flow and constraints of commit a344716. The IHP
 reference passed the sign-off's function and logic groups and its early
-constraint check on the netlist of the same RTL. Runs are described in
+constraint check on the netlist of the same RTL. Run s03 repeated all of it
+with `make signoff` from a clean checkout (commit d51f630) and got the same
+figures and SIGNOFF PASS, with every project check passing. Runs are described in
 `runs/README.rst`. Figures that rest on the SRAMs' typical-only timing and
 power views are estimates.
 
