@@ -300,8 +300,8 @@ The bench runs from the repository root, once for each entry of the
 ``plusargs`` list in ``designs/mitosis_cre.json``. The sign-off adds
 ``+period_ns=12.5`` last. ``make sim`` runs every entry in the 4-state
 simulator, and the sign-off's bench check builds the same files in Verilator
-(``--binary --timing``). The tools that run each step are listed in
-``tools/README.rst``.
+(``--binary --timing``). The tools that run each step are listed in the
+README of the ``tools`` folder.
 
 .. list-table:: Options
    :header-rows: 1

@@ -86,15 +86,6 @@ estimate. ``signoff.csv`` holds the figures of the last recorded sign-off
      - 0
      - equal to s02
 
-Records:
-
-* ``r01_trial_synthesis.rst``: cell counts against the lane count, and why
-  LANES stays at 8.
-* ``r02_four_state_bench.rst``: the fresh fold that read unwritten memory.
-* ``r03_first_placement.rst``: the first placement on the designed floorplan.
-* ``r04_first_full_pass.rst``: the first pass to GDS, and timing both modes.
-* ``s01_first_signoff.rst``: the first whole sign-off and its three misses.
-* ``s02_signoff_pass.rst``: the whole sign-off that passed.
-* ``s03_make_signoff_clean.rst``: make signoff from a clean checkout.
-* ``s02_stage_reports.rst``: stage reports of that layout and the review's
-  layout items.
+Each run has a record in this folder named after it (for example
+``r01_trial_synthesis`` for run r01), and the stage reports of the
+signed-off layout are in ``s02_stage_reports``.
