@@ -1,6 +1,6 @@
-============================
+=============================
 Mitosis-CRE integration notes
-============================
+=============================
 
 Mitosis-CRE is delivered as one hard block for sky130 (sky130_fd_sc_hd) with
 its eight SRAM macros inside. This note tells you what you receive, how the
