@@ -66,6 +66,7 @@ module reg_bridge (
   reg start_reg;
   reg start_search_reg;
   reg search_forced;
+  reg [1:0] enable_settled;
   reg checking;
   reg refused;
   reg chain_error_flag;
@@ -185,9 +186,11 @@ module reg_bridge (
       start_reg <= 1'b0;
       start_search_reg <= 1'b0;
       search_forced <= 1'b1;
+      enable_settled <= 2'b00;
       checking <= 1'b0;
       refused <= 1'b0;
     end else begin
+      enable_settled <= {enable_settled[0], 1'b1};
       checking <= capture;
       start_reg <= launch;
 
@@ -198,6 +201,11 @@ module reg_bridge (
       end else if (running_reg && !enable_sync) begin
         running_reg <= 1'b0;
       end
+
+      // Drop the forced search once ENABLE is seen low after the reset, because software then starts the
+      // engine itself and knows where the front-end stands. Only a restart with ENABLE still set must search.
+      if (enable_settled[1] && !enable_sync)
+        search_forced <= 1'b0;
 
       if (checking && !config_legal)
         refused <= 1'b1;
