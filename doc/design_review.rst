@@ -117,7 +117,8 @@ argument, and the flow items by the check that shows them.
      - Every start discarded a whole burst while searching for a change of
        chain, and a stream of one chain was never accepted.
      - MODE.ALIGNED makes the first sample after a start sample 0. The search
-       runs only with ALIGNED = 0 or at the first start after a core reset.
+       runs only with ALIGNED = 0 or at a restart with ENABLE held at 1 across
+       a core reset, so the first start after power-on follows ALIGNED.
      - test=framing, test=workload
    * - R2
      - High

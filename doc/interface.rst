@@ -219,17 +219,18 @@ searches for a burst boundary:
 
    * - Condition
      - First burst
-   * - MODE.ALIGNED = 1, and the engine has started before since the last core
-       reset
+   * - MODE.ALIGNED = 1, and ENABLE was seen at 0 or the engine has started
+       since the last core reset
      - The first sample accepted after the start is sample 0
-   * - MODE.ALIGNED = 0, or the first start after a core reset
+   * - MODE.ALIGNED = 0, or a start with ENABLE held at 1 across a core reset
      - Samples are accepted and discarded until one has a chain index that
        differs from the previous discarded sample. That sample is sample 0.
        The first sample is always discarded.
 
 DISCARD_COUNT gives the number of discarded samples since the last start. A
 stream of one chain is not framed by the search, so it needs ALIGNED = 1 and
-a start that is not the first one after a core reset.
+a start that software makes itself (ENABLE written from 0 to 1). ENABLE counts
+as seen at 0 once it has been 0 for 4 clk cycles after the core reset ends.
 
 When ENABLE is cleared, the ingress stops accepting samples within a few clk
 cycles, and the burst that it was filling is dropped without a result. Complete

@@ -307,7 +307,11 @@ Framing
 
 The front-end may have been stopped in mid-burst, so the block cannot assume
 that the first sample after a start opens a burst. A flag ``search_forced`` is
-set by core reset and cleared at each start. The ingress starts in search mode
+set by core reset. It is cleared at each start, and also as soon as the core
+sees ENABLE at 0 once its synchronizer has settled after the reset, because
+software then starts the engine itself and knows where the front-end stands.
+So only a restart with ENABLE still set across a core reset is forced to
+search, while the first start after power-on follows ALIGNED. The ingress starts in search mode
 when MODE.ALIGNED is 0 or ``search_forced`` is 1. In search mode it discards
 samples until a sample's chain index differs from that of the previous
 discarded sample, and it takes that sample as sample 0 of a burst. The first
@@ -316,9 +320,9 @@ the discarded samples and is cleared at each start. With ALIGNED = 1 and
 ``search_forced`` = 0, the first sample after start is sample 0.
 
 Note that a stream of one chain does not change its index, so the search does
-not end on it. Such a stream is accepted only with ALIGNED = 1, and not at the
-first start after a core reset. To recover, clear ENABLE, set it again, and
-let the front-end start its replay at a burst boundary.
+not end on it. Such a stream is accepted only with ALIGNED = 1, and not at a
+restart with ENABLE still set across a core reset. To recover, clear ENABLE,
+set it again, and let the front-end start its replay at a burst boundary.
 
 Disable
 -------

@@ -50,7 +50,10 @@ must deliver next.
      - Follows the framing rules: the search after a start, the chain of the
        first sample, ``CHAIN_ERROR``, and dropping of the unfinished burst at
        a disable or a reset. It also counts ``BURST_COUNT`` and
-       ``DISCARD_COUNT``.
+       ``DISCARD_COUNT``. It keeps its own ``search_forced``, which a core
+       reset sets and which a start, or ENABLE at 0 after the reset, clears.
+       Because ENABLE is 0 after power-on, the first start follows
+       MODE.ALIGNED.
    * - Reference model
      - Computes correlation, scaling, averaging with the fresh flags, DFT,
        CORDIC and peak entry as the arithmetic section of the specification
@@ -175,13 +178,15 @@ last column are those of the *Mitosis-CRE design review*.
    * - ``workload``
      - BURST_LEN 512, ALIGNED 1, a sample offered in every cycle and
        ``res_ready`` held high, for three rounds of chains 0 to 31. The
-       engine is started and stopped once beforehand, because the first
-       start after a core reset always searches.
-     - Prints ``FIGURE round_cycles N`` for the first round, counted from
-       the first sample accepted to the last word accepted. N must not
-       exceed 256 * P * 32 + 1,000 = 33,768. The second and third rounds
-       must end exactly 32,768 cycles after the round before them.
-     - DR1
+       engine is enabled straight after power-on, with the front-end at a
+       burst boundary.
+     - The first word is chain 0, group 0, so the first burst after
+       power-on gives its results and DISCARD_COUNT stays 0. Prints
+       ``FIGURE round_cycles N`` for the first round, counted from the
+       first sample accepted to the 512th word accepted. N must not exceed
+       256 * P * 32 + 1,000 = 33,768. The second and third rounds must end
+       exactly 32,768 cycles after the round before them.
+     - DR1, R1
    * - ``random``
      - Three segments. Each has random legal BURST_LEN, WIN_OFFSET, REF_SEL
        and both shifts, 9 to 11 bursts of random chains (30% of them repeat
@@ -210,14 +215,16 @@ last column are those of the *Mitosis-CRE design review*.
      - ``rst_n`` alone for the minimum length (eight ``ring_clk`` cycles)
        during ten twiddle writes, asserted 0 to 9 ``ring_clk`` cycles after
        the request. Then a reset at a random phase in the third burst of
-       traffic, and a second one shortly after a long result stall. A ring
-       read starts in the first ``ring_clk`` cycle after each reset ends.
+       traffic, and a second one shortly after a long result stall, both
+       with ENABLE held at 1. A ring read starts in the first ``ring_clk``
+       cycle after each reset ends.
      - Accesses answer with error until the ring sees the core out of
        reset, then normally. An interrupted twiddle word holds its old or
-       its new value, and other answers are not stale. The restart searches,
-       and DISCARD_COUNT, the burst count since the reset, the results (all
-       fresh) and the peak table (only chains seen since the reset are
-       valid) match the model.
+       its new value, and other answers are not stale. The first start
+       after the table-write resets follows ALIGNED. The restart with
+       ENABLE held searches, and DISCARD_COUNT, the burst count since the
+       reset, the results (all fresh) and the peak table (only chains seen
+       since the reset are valid) match the model.
      - DR4
    * - ``ring_reset``
      - ``ring_rst_n`` alone, asserted 0 to 10 ``ring_clk`` cycles (at a
@@ -238,9 +245,12 @@ last column are those of the *Mitosis-CRE design review*.
      - Both reset pins for the minimum length during six twiddle writes, as
        in ``ring_reset``. Then both in mid-traffic, first at the same
        instant and then up to 30 ns apart, each time followed by a restart.
+       Before the first restart the front-end moves to the next burst
+       boundary. The second restart uses ALIGNED 0.
      - The edge, reset and handshake checks above. CTRL returns to 0 and the
-       configuration is kept. The restart searches even though ALIGNED is 1,
-       and the results match the model.
+       configuration is kept. The first restart discards nothing, because
+       the ring reset has cleared ENABLE before the core leaves its reset.
+       The second searches, and the results match the model.
      - DR6
    * - ``errors``
      - Six illegal pairs of BURST_LEN and WIN_OFFSET while the front-end
@@ -269,11 +279,17 @@ last column are those of the *Mitosis-CRE design review*.
      - R3
    * - ``framing``
      - A start with ALIGNED 0 while the front-end is in mid-burst, then a
-       start at a burst boundary, then a single chain with ALIGNED 1.
+       start at a burst boundary, then a single chain with ALIGNED 1. Then
+       a core reset in the middle of that stream with ENABLE held at 1, and
+       ENABLE written to 0 and to 1 again, with the stream replayed from a
+       burst boundary.
      - The first search discards the rest of the burst and the second
        discards a whole burst, and DISCARD_COUNT matches. Every burst of the
-       single-chain stream gives 16 words.
-     - R1
+       single-chain stream gives 16 words. After the core reset the forced
+       search discards every later sample of the stream, and BURST_COUNT
+       stays 0. After ENABLE is cleared and set, the first sample is sample
+       0 and every burst gives its words.
+     - R1, DR4
    * - ``drain``
      - BURST_LEN 300 and ALIGNED 1. With the result port held, one chain
        comes twice and two other chains follow. The averager then holds the
@@ -349,6 +365,10 @@ Some rules cannot be reached or placed from the ports:
   The ``drain`` run sets ENABLE early for this reason.
 * The delay from ENABLE to the start is not specified, so a start that comes
   a few ``clk`` cycles late is not detected.
+* ENABLE counts as seen at 0 only after 4 ``clk`` cycles out of a core
+  reset. A ring write cannot be timed that closely, so ENABLE is either
+  held across a core reset or written well after it, and the model clears
+  its ``search_forced`` at the release when ENABLE is 0.
 
 Surviving mutants
 =================
