@@ -7,7 +7,7 @@ are at ss_100C_1v60 and hold figures at ff_n40C_1v95, in ns, in the
 functional mode unless noted. Placement figures are estimates with ideal
 clocks. Every slack through an SRAM rests on its typical-only view and is an
 estimate. ``signoff.csv`` holds the figures of the last recorded sign-off
-(run s02), against which the sign-off's record check compares later runs.
+(run s04), against which the sign-off's record check compares later runs.
 
 .. list-table::
    :header-rows: 1
@@ -85,6 +85,24 @@ estimate. ``signoff.csv`` holds the figures of the last recorded sign-off
      - 0
      - 0
      - equal to s02
+   * - r05
+     - 677db82
+     - testbench, framing after reset
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 of 11 runs passed
+   * - s04
+     - 677db82 / 3175fe7
+     - whole sign-off, PASS
+     - +0.889
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 471,554 um2 cells, 46.36 % utilization
 
 Each run has a record in this folder named after it (for example
 ``r01_trial_synthesis`` for run r01), and the stage reports of the
