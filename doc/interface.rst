@@ -3,7 +3,9 @@ Mitosis-CRE interface
 ======================
 
 This document gives everything that you can observe at the ports and registers
-of ``mitosis_cre``. It is complete enough to verify the block from. The
+of ``mitosis_cre`` in release 1.1. It is complete enough to verify the block
+from. Release 1.1 adds the FIRST_ERROR register to release 1.0 and changes
+nothing else. The register tables name the release of each register. The
 arithmetic behind the results, the clock crossings and the reset lengths are
 derived in the *Mitosis-CRE specification*.
 
@@ -318,37 +320,43 @@ specified. Addresses are word addresses in addr[11:0].
 
 .. list-table:: Ring-side registers
    :header-rows: 1
-   :widths: 10 15 9 11 55
+   :widths: 9 14 8 9 9 51
 
    * - Addr
      - Name
      - Access
      - Reset
+     - Release
      - Fields
    * - 0x000
      - CTRL
      - rw
      - 0
+     - 1.0
      - [0] ENABLE, [8] CLEAR, [9] ERR_CLEAR
    * - 0x001
      - STATUS
      - ro
      -
+     - 1.0
      - [0] IDLE, [1] CORE_RESET, [2] REQ_BUSY
    * - 0x002
      - BURST_LEN
      - rw
      - none
+     - 1.0
      - [9:0] burst length, legal 288 to 512
    * - 0x003
      - WIN_OFFSET
      - rw
      - none
+     - 1.0
      - [7:0] window offset, legal 0 to BURST_LEN - 287
    * - 0x004
      - MODE
      - rw
      - none
+     - 1.0
      - [1:0] REF_SEL, [7:4] CORR_SHIFT, [10:8] AVG_SHIFT, [12] ALIGNED
 
 .. list-table:: Ring-side fields
@@ -363,7 +371,8 @@ specified. Addresses are word addresses in addr[11:0].
    * - CLEAR
      - Writing 1 marks all chains fresh and all peak entries invalid. Reads 0.
    * - ERR_CLEAR
-     - Writing 1 clears CHAIN_ERROR, CONFIG_ERROR and TABLE_ERROR. Reads 0.
+     - Writing 1 clears CHAIN_ERROR, CONFIG_ERROR, TABLE_ERROR and
+       FIRST_ERROR. Reads 0.
    * - IDLE
      - The core is idle, synchronized to ring_clk. Valid while CORE_RESET
        is 0.
@@ -386,42 +395,71 @@ WIN_OFFSET then.
 
 .. list-table:: Core-side registers and tables
    :header-rows: 1
-   :widths: 16 18 9 57
+   :widths: 15 16 8 9 52
 
    * - Addr
      - Name
      - Access
+     - Release
      - Fields
    * - 0x100
      - CORE_STATUS
      - ro
+     - 1.0
      - [0] RUNNING, [1] IDLE, [2] CHAIN_ERROR, [3] CONFIG_ERROR,
        [4] TABLE_ERROR
    * - 0x101
      - DISCARD_COUNT
      - ro
+     - 1.0
      - [15:0] samples discarded by the framing search since the last start,
        saturating at 0xFFFF
    * - 0x102
      - BURST_COUNT
      - ro
+     - 1.0
      - [15:0] complete bursts since core reset, wrapping
+   * - 0x103
+     - FIRST_ERROR
+     - ro
+     - 1.1
+     - [4:0] chain index of the burst, [12:8] chain index that the
+       mismatching sample carried, [31] VALID
    * - 0x400 to 0x5FF
      - REF_TABLE
      - rw
+     - 1.0
      - Sequence addr[8:7], word addr[6:0] holding samples 2w and 2w + 1
    * - 0x800 to 0x9FF
      - TWIDDLE
      - rw
+     - 1.0
      - Word g * 32 + t at addr[8:0]
    * - 0xC00 to 0xC1F
      - PEAK_TABLE
      - ro
+     - 1.0
      - Chain addr[4:0]: [31] valid, [12:8] tap, [7:0] frac
 
 CHAIN_ERROR, CONFIG_ERROR and TABLE_ERROR are sticky until ERR_CLEAR or core
 reset. After a core reset with ENABLE at 0, CORE_STATUS reads RUNNING = 0 and
-IDLE = 1 with no error set, and both counters read 0.
+IDLE = 1 with no error set, both counters read 0 and FIRST_ERROR reads 0.
+In release 1.0, address 0x103 is not listed and is answered with error = 1.
+
+First error
+-----------
+
+FIRST_ERROR tells you which burst and which chain index caused CHAIN_ERROR.
+When a sample sets CHAIN_ERROR while CHAIN_ERROR is 0, FIRST_ERROR takes the
+chain index of the burst (the index of the burst's first sample) and the index
+that the sample carried, in the same clk cycle in which CHAIN_ERROR is set.
+VALID is CHAIN_ERROR itself, so the two always read alike. Later mismatches
+leave FIRST_ERROR unchanged until ERR_CLEAR or a core reset clears both. While
+VALID is 0, the whole register reads 0.
+
+Only accepted samples are checked, from the second sample of each burst on.
+Samples discarded by the framing search and the first sample of a burst never
+set CHAIN_ERROR.
 
 .. list-table:: Table words
    :header-rows: 1
@@ -524,6 +562,25 @@ Where requests meet
    * - ENABLE cleared and set again before the core is idle
      - The engine stops, drains and starts again from idle with the new
        configuration. A low time of one ring_clk cycle is always seen.
+   * - A mismatching sample in the clk cycle in which ERR_CLEAR reaches the
+       core
+     - The mismatch wins. CHAIN_ERROR stays 1, and FIRST_ERROR holds this
+       mismatch with VALID = 1, whether or not it held an earlier one.
+   * - A mismatching sample in the first clk cycle after the core reset ends
+     - Cannot happen. After a core reset the engine is stopped, and no sample
+       is accepted before it starts. The first sample after a start opens a
+       burst or is discarded, so it is never checked. FIRST_ERROR reads 0
+       until a later mismatch.
+   * - A FIRST_ERROR or CORE_STATUS read whose core access falls in the clk
+       cycle in which a mismatch is taken
+     - The read returns the value from before the mismatch. The next read
+       returns the new value. A read of either register never shows
+       CHAIN_ERROR and VALID apart.
+   * - ENABLE cleared in the middle of a burst
+     - Samples accepted before the engine stops are checked, and a mismatch
+       among them is taken as usual, even when CHAIN_ERROR is set in the clk
+       cycle after the stop. The dropped rest of the burst is not checked.
+       FIRST_ERROR keeps its value across the stop and the next start.
 
 
 Resets
@@ -554,8 +611,8 @@ the domain's clock after the pin changes.
      - Ring-side registers keep their values
      - CTRL is 0. Configuration fields keep their values.
    * - Core state
-     - Counters and sticky errors cleared, all chains fresh, peak entries
-       invalid, tables kept
+     - Counters, sticky errors and FIRST_ERROR cleared, all chains fresh,
+       peak entries invalid, tables kept
      - Kept. The engine drains.
 
 A core-side request that is in flight when either reset starts is dropped. The

@@ -14,7 +14,9 @@ The block is written in Verilog and implemented on sky130 (sky130_fd_sc_hd)
 with eight SRAM macros. The same RTL is synthesized for IHP SG13G2 as a
 reference netlist only. The ports, registers and answers that you can observe
 from outside are given in the *Mitosis-CRE interface* document. This document
-covers the design behind them.
+covers the design behind them, in release 1.1. Release 1.1 adds the
+FIRST_ERROR register to release 1.0 as a change to the 1.0 layout (see
+Release 1.1 change below).
 
 .. list-table:: Top-level parameters
    :header-rows: 1
@@ -357,32 +359,59 @@ Registers.
 
 .. list-table:: Register map (word addresses in addr[11:0])
    :header-rows: 1
-   :widths: 22 22 56
+   :widths: 20 22 10 48
 
    * - Address
      - Name
+     - Release
      - Use
    * - 0x000
      - CTRL
+     - 1.0
      - ENABLE, CLEAR and ERR_CLEAR commands
    * - 0x001
      - STATUS
+     - 1.0
      - Core idle, core in reset, request outstanding
    * - 0x002 to 0x004
      - BURST_LEN, WIN_OFFSET, MODE
+     - 1.0
      - Configuration, sampled by the core at start
    * - 0x100 to 0x102
      - CORE_STATUS, DISCARD_COUNT, BURST_COUNT
+     - 1.0
      - Core state, sticky errors and counters
+   * - 0x103
+     - FIRST_ERROR
+     - 1.1
+     - Burst and sample chain index of the first chain error
    * - 0x400 to 0x5FF
      - REF_TABLE
+     - 1.0
      - Four reference sequences
    * - 0x800 to 0x9FF
      - TWIDDLE
+     - 1.0
      - Twiddle table
    * - 0xC00 to 0xC1F
      - PEAK_TABLE
+     - 1.0
      - One peak entry per chain
+
+First error
+-----------
+
+The ingress checks each accepted sample after the first of its burst against
+the burst's chain index. On a mismatch it raises ``chain_error`` for one cycle
+and, at the same edge, loads ``error_burst_chain_reg`` and
+``error_sample_chain_reg`` with the two indices, so the pulse and its indices
+reach the register bridge together. The register bridge loads
+``first_burst_chain`` and ``first_sample_chain`` when the pulse comes while
+``chain_error_flag`` is 0 or ERR_CLEAR acts in the same cycle. The flag is
+FIRST_ERROR.VALID, so no separate valid flop exists. The two index registers
+have no reset. A read masks them with the flag, which gives 0 after a core
+reset and after ERR_CLEAR. The new flops sit behind the unit's own gate
+(``u_clock_gate`` in the ingress, ``u_bank_gate`` in the register bridge).
 
 
 Clocks, crossings and resets
@@ -549,7 +578,8 @@ while the core is in reset, and every gate is open while scan_en is 1.
      - An allocated chain, or a word from the CORDIC
      - A chain is queued or being read out, or a word waits on the result port
    * - Register bridge
-     - A start check, or a core-side request
+     - A start check, a core-side request, or a first chain error to be held
+       (release 1.1)
      - An access is being answered
    * - Ring stop
      - A write of CTRL or a configuration register, or a core-side frame
