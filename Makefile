@@ -415,6 +415,52 @@ ci:
 clean:
 	rm -rf $(BUILD)/*
 
+# Release 1.1: the FIRST_ERROR change on the 1.0 layout
+# The patches in eco/ apply to a copy of the frozen sources, whose build folder is a link to $(ECO). Each rule
+# of the copy then builds and checks the 1.1 level there, while the 1.0 build and sources stay as they are.
+ECO := $(BUILD)/eco
+ECO_SOURCES := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb constraints scripts flow tools tests designs signoff
+INPUTS_eco_sources = Makefile $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort)
+COMMAND_eco_sources = cp -r Makefile $(ECO_COPIED) $(ECO_SOURCES)/
+
+.PHONY: eco-sources eco-synth
+eco-sources: $(ECO_SOURCES)/patched
+
+$(ECO_SOURCES)/patched: $(STAMPS)/eco_sources.sha256
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	$(COMMAND_eco_sources)
+	ln -s .. $(ECO_SOURCES)/build
+	for patch in $(ECO_PATCHES); do \
+	    echo "eco-sources: applying $$patch"; \
+	    patch -p1 -s -d $(ECO_SOURCES) < $$patch || exit 1; \
+	done
+	touch $@
+
+# Run targets of the copy, with the 1.1 layout files taken as they are, never rebuilt from the netlist
+ECO_LAYOUT_FILES := final/$(TOP).odb final/$(TOP).def final/$(TOP).v final/$(TOP).gds place/$(TOP).odb groute/$(TOP).odb
+ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SOURCES) $(ECO_LAYOUT_FILES:%=-o build/%) \
+	SCAN_DIR=build/final SCAN_CHAINS=build/final/scan_chains.txt
+
+eco-synth: eco-sources
+	$(ECO_MAKE) synth
+
+# The change as a scripted stage on the 1.0 database, then the stream of its GDS in the copy
+.PHONY: eco-layout
+INPUTS_eco_layout = $(BUILD)/final/$(TOP).odb $(BUILD)/final/ss.spef $(BUILD)/final/ff.spef $(BUILD)/place/scan_chains.txt \
+	$(CONSTRAINTS) flow/first_error.tcl $(LAYOUT_SETTINGS)
+COMMAND_eco_layout = $(LAYPNR) -log $(ECO)/final/first_error.log flow/first_error.tcl
+
+eco-layout: $(ECO)/final/$(TOP).gds
+
+$(ECO)/final/$(TOP).odb: $(STAMPS)/eco_layout.sha256
+	$(call run_layout_stage,eco_layout)
+
+$(ECO)/final/$(TOP).gds: $(ECO)/final/$(TOP).odb eco-sources
+	$(MAKE) --no-print-directory -C $(ECO_SOURCES) -o build/final/$(TOP).odb build/final/$(TOP).gds
+
 # Pictures of the README and the run records, from the final and global-route layouts
 doc-images: layout-pictures
 	PICTURE_DEF=$(BUILD)/final/$(TOP).def PICTURE_PNG=doc/images/$(TOP)_final.png PICTURE_RESOLUTION=4.0 \
