@@ -23,41 +23,47 @@ SIGNOFF_VALIDATE = for config in signoff/*.toml; do echo "validate: $$config"; s
 # Early check of constraints: $(call signoff_early,CONFIG,NETLIST_OR_DEF,OUT_DIR)
 signoff_early = signoff run $(1) --early $(2) -j 8 --out $(3)
 
-# Hand-off views of the final layout: wires, then each mode's constraints, then one model session for each corner
+# Hand-off views of the final layout: wires, then each mode's constraints at ss and ff, then one model session
+# for each corner. Every step runs in a session of its own, so that no other corner's view leaks into it.
 # The wires come from OpenROAD's extraction, because the router's own read setup 0.25 ns off the sign-off figure.
-HANDOFF_SESSION = laypnr -threads 4 -no_splash -exit
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_ENV = LAYOUT_BUILD=$(BUILD) HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_SESSION = $(HANDOFF_ENV) laypnr -threads 4 -no_splash -exit
 .PHONY: handoff liberty-synth liberty-synth-case
 handoff: $(BUILD)/final/mitosis_cre.gds
-	mkdir -p $(BUILD)/handoff
+	mkdir -p $(HANDOFF_DIR)
+	rm -f $(addprefix $(HANDOFF_DIR)/,mitosis_cre_func.sdc mitosis_cre_shift.sdc constraints_func.log constraints_shift.log)
 	for corner in ss tt ff; do \
-	    HANDOFF_STEP=parasitics HANDOFF_CORNER=$$corner openroad -threads 4 -no_splash -exit \
-	        -log $(BUILD)/handoff/parasitics_$$corner.log flow/handoff.tcl || exit 1; \
+	    HANDOFF_STEP=parasitics HANDOFF_CORNER=$$corner $(HANDOFF_ENV) openroad -threads 4 -no_splash -exit \
+	        -log $(HANDOFF_DIR)/parasitics_$$corner.log flow/handoff.tcl || exit 1; \
 	done
 	for mode in func shift; do \
-	    HANDOFF_STEP=constraints HANDOFF_MODE=$$mode $(HANDOFF_SESSION) -log $(BUILD)/handoff/constraints_$$mode.log \
-	        flow/handoff.tcl || exit 1; \
+	    for corner in ss ff; do \
+	        HANDOFF_STEP=constraints HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(HANDOFF_SESSION) \
+	            -log $(HANDOFF_DIR)/constraints_$${mode}_$$corner.log flow/handoff.tcl || exit 1; \
+	    done; \
 	done
 	for corner in ss tt ff; do \
-	    HANDOFF_STEP=model HANDOFF_CORNER=$$corner $(HANDOFF_SESSION) -log $(BUILD)/handoff/handoff_$$corner.log \
+	    HANDOFF_STEP=model HANDOFF_CORNER=$$corner $(HANDOFF_SESSION) -log $(HANDOFF_DIR)/handoff_$$corner.log \
 	        flow/handoff.tcl || exit 1; \
 	done
-	ls -l $(BUILD)/handoff
+	ls -l $(HANDOFF_DIR)
 
 # Block models read in synthesis, each around a shell with the block's ports
 liberty-synth:
 	mkdir -p $(BUILD)/checks/handoff_liberty_synth
 	for corner in ss tt ff; do \
-	    gatesyn tools/liberty_load.tcl $$corner $(BUILD)/handoff/mitosis_cre_$$corner.lib $(BUILD)/handoff/mitosis_cre.v \
+	    gatesyn tools/liberty_load.tcl $$corner $(HANDOFF_DIR)/mitosis_cre_$$corner.lib $(HANDOFF_DIR)/mitosis_cre.v \
 	        $(BUILD)/checks/handoff_liberty_synth 2>&1 | tee $(BUILD)/checks/handoff_liberty_synth/load_$$corner.log || exit 1; \
 	done
 
 # The same load on a model with one port's pin removed, which must fail
 liberty-synth-case: tests/cases/liberty_drop_pin.py
 	mkdir -p $(BUILD)/checks/handoff_liberty_synth_case
-	python3 tests/cases/liberty_drop_pin.py $(BUILD)/handoff/mitosis_cre_ss.lib \
+	python3 tests/cases/liberty_drop_pin.py $(HANDOFF_DIR)/mitosis_cre_ss.lib \
 	    $(BUILD)/checks/handoff_liberty_synth_case/mitosis_cre_ss.lib cap_valid
 	@if gatesyn tools/liberty_load.tcl ss $(BUILD)/checks/handoff_liberty_synth_case/mitosis_cre_ss.lib \
-	    $(BUILD)/handoff/mitosis_cre.v $(BUILD)/checks/handoff_liberty_synth_case \
+	    $(HANDOFF_DIR)/mitosis_cre.v $(BUILD)/checks/handoff_liberty_synth_case \
 	    > $(BUILD)/checks/handoff_liberty_synth_case/load.log 2>&1; then \
 	    echo "liberty-synth-case: synthesis loaded a model without cap_valid"; exit 1; \
 	fi
