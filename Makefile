@@ -259,41 +259,64 @@ sram-slew-check-case:
 	    echo "sram-slew-check-case: the check failed the bad report, as it must"; \
 	fi
 
-# Hand-off constraints of each mode against sign-off, and an SDC that sources files, which must fail
+# Hand-off constraints of each mode: setup at ss and hold at ff against sign-off, then bad copies that must fail
 .PHONY: handoff-sdc-check handoff-sdc-check-case liberty-check liberty-check-case
-HANDOFF_SDC_CHECK = timeout 900 sta -no_init -threads 4 -exit scripts/handoff_sdc_check.tcl
+SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
+HANDOFF_SDC_CHECK = LAYOUT_BUILD=$(BUILD) HANDOFF_DIR=$(HANDOFF_DIR) \
+	timeout 900 sta -no_init -threads 4 -exit scripts/handoff_sdc_check.tcl
+HANDOFF_SDC_CASE := $(CHECKS)/handoff_sdc_case
 
 handoff-sdc-check:
 	for mode in func shift; do \
-	    HANDOFF_MODE=$$mode $(HANDOFF_SDC_CHECK) || exit 1; \
+	    for corner in ss ff; do \
+	        HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner CHECK_WORK=$(CHECKS)/handoff_sdc_$${mode}_$$corner \
+	            SIGNOFF_REPORT=$(SIGNOFF_REPORT) $(HANDOFF_SDC_CHECK) || exit 1; \
+	    done; \
 	done
 
-handoff-sdc-check-case:
-	@if HANDOFF_MODE=func HANDOFF_SDC=constraints/$(TOP)_func.sdc CHECK_WORK=$(CHECKS)/handoff_sdc_case \
-	    $(HANDOFF_SDC_CHECK); then \
-	    echo "handoff-sdc-check-case: the check passed an SDC that sources files"; exit 1; \
-	else \
-	    echo "handoff-sdc-check-case: the check failed the SDC that sources files, as it must"; \
-	fi
+# Each bad copy must fail on its own item, not on some other fault
+handoff-sdc-check-case: tests/cases/handoff_sdc_bad.py
+	rm -rf $(HANDOFF_SDC_CASE)
+	python3 tests/cases/handoff_sdc_bad.py $(HANDOFF_DIR) $(SIGNOFF_REPORT) $(HANDOFF_SDC_CASE)
+	@while read -r name corner sdc item report; do \
+	    log=$(HANDOFF_SDC_CASE)/$$name.log; \
+	    echo "handoff-sdc-check-case: $$name at $$corner"; \
+	    if HANDOFF_MODE=func HANDOFF_CORNER=$$corner HANDOFF_SDC=$$sdc CHECK_WORK=$(HANDOFF_SDC_CASE)/$$name \
+	        SIGNOFF_REPORT=$$report $(HANDOFF_SDC_CHECK) > $$log 2>&1; then \
+	        echo "handoff-sdc-check-case: the check passed $$name"; exit 1; \
+	    fi; \
+	    grep -E "^handoff-sdc-check: $$item +FAIL" $$log \
+	        || { echo "handoff-sdc-check-case: $$name failed, but not on $$item (see $$log)"; exit 1; }; \
+	    echo "handoff-sdc-check-case: the check failed $$name on $$item, as it must"; \
+	done < $(HANDOFF_SDC_CASE)/cases.txt
 
-# Block timing models against flat timing at each corner, and a model with one wrong arc that must fail
-LIBERTY_CHECK = python3 scripts/liberty_check.py --timeout 900
+# Block timing models against flat timing at each corner, then a model with one wrong arc and a model that
+# already carries the top's derate, which must both fail
+LIBERTY_CHECK = python3 scripts/liberty_check.py --timeout 900 --handoff $(HANDOFF_DIR)
+LIBERTY_CASE := $(CHECKS)/handoff_liberty_case
 
 liberty-check:
 	for corner in ss tt ff; do \
-	    $(LIBERTY_CHECK) --corner $$corner --model $(BUILD)/handoff/$(TOP)_$$corner.lib \
+	    $(LIBERTY_CHECK) --corner $$corner --model $(HANDOFF_DIR)/$(TOP)_$$corner.lib \
 	        --work $(CHECKS)/handoff_liberty_$$corner || exit 1; \
 	done
 
-liberty-check-case:
-	@mkdir -p $(CHECKS)/handoff_liberty_case
-	python3 tests/cases/liberty_wrong_arc.py $(BUILD)/handoff/$(TOP)_ss.lib $(CHECKS)/handoff_liberty_case/$(TOP)_ss.lib
-	@if $(LIBERTY_CHECK) --corner ss --model $(CHECKS)/handoff_liberty_case/$(TOP)_ss.lib \
-	    --work $(CHECKS)/handoff_liberty_case/ss; then \
+liberty-check-case: tests/cases/liberty_wrong_arc.py tests/cases/liberty_derated_outputs.py
+	@mkdir -p $(LIBERTY_CASE)
+	python3 tests/cases/liberty_wrong_arc.py $(HANDOFF_DIR)/$(TOP)_ss.lib $(LIBERTY_CASE)/$(TOP)_ss.lib
+	python3 tests/cases/liberty_derated_outputs.py $(HANDOFF_DIR)/$(TOP)_ss.lib $(LIBERTY_CASE)/$(TOP)_ss_derated.lib
+	@if $(LIBERTY_CHECK) --corner ss --model $(LIBERTY_CASE)/$(TOP)_ss.lib --work $(LIBERTY_CASE)/ss; then \
 	    echo "liberty-check-case: the check passed a model with a wrong arc"; exit 1; \
 	else \
 	    echo "liberty-check-case: the check failed the model with a wrong arc, as it must"; \
 	fi
+	@if $(LIBERTY_CHECK) --corner ss --model $(LIBERTY_CASE)/$(TOP)_ss_derated.lib --work $(LIBERTY_CASE)/ss_derated \
+	    > $(LIBERTY_CASE)/ss_derated.log 2>&1; then \
+	    echo "liberty-check-case: the check passed a model whose outputs carry the derate"; exit 1; \
+	fi
+	@grep -q 'output_max.*FAIL' $(LIBERTY_CASE)/ss_derated.log \
+	    || { echo "liberty-check-case: the derated model failed, but not on its output arcs"; exit 1; }
+	@echo "liberty-check-case: the check failed the model whose outputs carry the derate, as it must"
 
 # Share of each unit's flops behind its clock gate, and the bad case that must fail
 .PHONY: clock-gating-check clock-gating-check-case

@@ -47,24 +47,27 @@ the table.
    * - ``mitosis_cre_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - Parasitics of the final layout from OpenROAD's extraction with the
        kit's max, nominal and min rules
-     - Setup read through the ss SPEF and the hand-off constraints equals
-       the sign-off figure (``make handoff-sdc-check``).
-   * - ``mitosis_cre_func.sdc``, ``mitosis_cre_shift.sdc``
-     - Constraints of each mode, written from the final layout after the
-       clock tree, with every port delay as a number against its clock
+     - Setup read through the ss SPEF and hold through the ff SPEF, with
+       the hand-off constraints, equal the sign-off figures
+       (``make handoff-sdc-check``).
+   * - ``mitosis_cre_func_ss.sdc``, ``_func_ff.sdc``,
+       ``mitosis_cre_shift_ss.sdc``, ``_shift_ff.sdc``
+     - Constraints of each mode at ss and at ff, written from the final
+       layout after the clock tree, with every port delay as a number
+       against its clock
      - ``make handoff-sdc-check``: no unmatched name or ignored command, no
-       unconstrained endpoint, nothing sourced, and a worst setup slack
-       within 10 ps of the sign-off's at ss
+       unconstrained endpoint, nothing sourced, and a worst setup slack at
+       ss and a worst hold slack at ff within 10 ps of the sign-off's
    * - ``mitosis_cre_model.sdc``
-     - The functional constraints without ``set_driving_cell``, from which
-       the block timing models were written
+     - The functional constraints at ss without ``set_driving_cell``, from
+       which the block timing models were written
      - Read by ``make liberty-check`` for the flat figures
    * - ``mitosis_cre_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - Block timing models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95,
        each written in a session with only its corner loaded
-     - ``make liberty-check`` compares every port arc with flat timing of
-       the netlist and SPEF at the same corner (20 ps), and loads each model
-       in the timing tool. ``make liberty-synth`` loads each in synthesis.
+     - ``make liberty-check`` compares every port arc, with your derate on
+       the clock-to-output arcs, with flat timing of the netlist and SPEF at
+       the same corner (20 ps), and loads each model in the timing tool. ``make liberty-synth`` loads each in synthesis.
    * - ``mitosis_cre_ihp.v``
      - IHP SG13G2 reference netlist, synthesized at slow_1p08V_125C
      - No sky130 cell in it, and sign-off's function and logic checks
@@ -82,21 +85,77 @@ Constraints
 ===========
 
 The hand-off constraints hold the specification's budgets in the form that
-your timing tool reads directly. Each port delay is measured in the block
-from the mean arrival of the clock at the block's port registers. In the
-hand-off SDC that reference is already resolved, so a number such as
-11.81 ns of input delay on ``cap_data`` stands for the 8.1 ns budget plus
-the block's mean clock latency at ss. Set the same clocks at your top,
-propagated, and your own paths to the block's ports will be timed against
-the right edge.
+your timing tool reads directly. There is one file for each mode and corner:
 
-The numbers are resolved at ss. Their ``-min`` values therefore use the ss
-latency, so for hold at ff use the block model or your flat timing rather
-than these port delays. A resolved output delay gets no credit for the clock
-path that the launching register shares with the reference register, so
-output slacks read up to 0.28 ns worse than the sign-off's (layout of run
-s04). Input slacks and
-the worst slack of each mode are unchanged.
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Mode
+     - Use
+   * - ``mitosis_cre_func_ss.sdc``
+     - functional
+     - setup at ss_100C_1v60
+   * - ``mitosis_cre_func_ff.sdc``
+     - functional
+     - hold at ff_n40C_1v95
+   * - ``mitosis_cre_shift_ss.sdc``
+     - scan shift
+     - setup at ss_100C_1v60
+   * - ``mitosis_cre_shift_ff.sdc``
+     - scan shift
+     - hold at ff_n40C_1v95
+
+These files replace ``mitosis_cre_func.sdc`` and ``mitosis_cre_shift.sdc``
+of release 1.0, which were resolved at ss only, and ``make handoff`` removes
+the two old names from the folder. Time setup with the ss file and hold with
+the ff file of the same mode.
+
+Each port delay is measured in the block from the mean arrival of the clock
+at the block's port registers. In the hand-off SDC that reference is already
+resolved with the clock arrivals of the file's own corner, so the 8.1 ns
+budget of ``cap_data`` reads 11.83 ns of input delay at ss and 9.50 ns at
+ff, the budget plus the block's mean clock latency at that corner. Set the
+same clocks at your top, propagated, and your own paths to the block's ports
+will be timed against the right edge. The ss numbers do not serve hold at
+ff, because their ``-min`` values are about 2 ns too large. Read with the ss
+file, hold at ff gives -2.13 ns in the functional mode, against +0.124 ns
+with the ff file.
+
+Against its reference pin, an output check earns credit for the clock path
+that the launching register shares with the reference register. A plain
+number cannot carry that credit, so each output delay in these files holds
+its own port's credit at that corner, 62 to 141 ps at ss and up to 54 ps at
+ff on the release layout. Every port then reads the worst slack that it
+reads against the pin, and ``make handoff`` stops if one does not. Input
+delays take no credit.
+
+``make handoff-sdc-check`` reads each file in a session of its own with the
+hand-off netlist and the Liberty and SPEF of the file's corner. On the
+release layout it gave these worst slacks (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at ss
+     - Sign-off
+     - Hold at ff
+     - Sign-off
+   * - func
+     - +1.0568
+     - +1.0568
+     - +0.1240
+     - +0.1240
+   * - shift
+     - +2.4017
+     - +2.4026
+     - +0.1240
+     - +0.1240
+
+The check fails if the sign-off report has no figure for the mode and
+corner. To check another layout, set ``HANDOFF_DIR``, ``SIGNOFF_REPORT`` or
+``BUILD`` on the make command line.
 
 The functional SDC holds ``scan_en`` and ``scan_mode`` at 0. The shift SDC
 holds both at 1 and clocks ``clk`` and ``ring_clk`` at 50 ns in phase.
@@ -106,10 +165,35 @@ Block timing models
 
 Each model holds setup and hold arcs from every input to ``clk`` or
 ``ring_clk``, clock-to-output arcs, pin capacitances and the ports' maximum
-transition. The models were written from the functional constraints without
-``set_driving_cell``, so their arcs do not count a port driver. Compared
-with flat timing of the netlist and SPEF, the largest differences per arc
-kind, from ``make liberty-check`` on the release layout (run s09), are:
+transition. The models were written from the functional constraints at ss
+without ``set_driving_cell``, so their arcs do not count a port driver. No
+port delay enters a model, so the ss file serves every corner.
+
+The clock-to-output arcs carry no on-chip variation, and the setup and hold
+arcs already contain the 5 % derate of the block's own paths. Apply the
+specification's 5 % at your top as a cell-delay derate that covers the
+block's instance, for example (with ``u_cre`` for your instance):
+
+.. code-block:: tcl
+
+   set_timing_derate -cell_delay -early 0.95 [get_cells u_cre]
+   set_timing_derate -cell_delay -late 1.05 [get_cells u_cre]
+
+A design-wide ``set_timing_derate`` on cell delays does the same. Do not
+derate the block's checks (``-cell_check``). The arcs are left bare because
+your top applies the same 5 % to every cell, the block included, and a model
+that carried it too would count the variation twice (about 0.26 ns on a
+5 ns clock-to-output arc at ss). The setup and hold arcs are checks, which a
+cell-delay derate leaves alone, so they keep the variation of the paths
+inside the block.
+
+``make liberty-check`` compares each model on that same footing with flat
+timing of the netlist and SPEF with the derates of the constraints. Each
+clock-to-output arc is multiplied by the design-wide cell derate of
+``mitosis_cre_model.sdc`` (1.05 late, 0.95 early), and each setup and hold
+arc is taken as it stands. The largest differences per arc kind, model less
+flat, from ``make liberty-check`` on the hand-off views of the release
+layout, are:
 
 .. list-table::
    :header-rows: 1
@@ -122,29 +206,26 @@ kind, from ``make liberty-check`` on the release layout (run s09), are:
    * - ss
      - 2.5 ps
      - 31.1 ps (``cap_valid``, explained below), otherwise within 20 ps
-     - 11.8 ps
-     - 1.5 ps
+     - 12.4 ps
+     - 1.4 ps
    * - tt
      - 2.1 ps
      - 15.3 ps
-     - 3.0 ps
-     - 0.7 ps
+     - 3.1 ps
+     - -0.7 ps
    * - ff
      - 2.1 ps
      - 8.9 ps
-     - 2.2 ps
-     - 0.5 ps
+     - 2.3 ps
+     - -0.5 ps
 
 The hold arc of ``cap_valid`` at ss is 31 ps larger than flat timing in
 OpenSTA. The model is written by the router's timer, which gives the
 ``a22o_1`` at the end of that input's 31-load net 29 ps less delay than
 OpenSTA does, so the model errs on the safe side for hold. The check accepts
-this arc up to 40 ps and prints the reason.
-
-Note that the clock-to-output arcs carry no on-chip variation derate. Apply
-your own 5 % derate to the model, as for any cell. The setup arcs of
-``rst_n`` and ``ring_rst_n`` are not compared, because their flat paths end
-on a maximum delay with no capture edge.
+this arc up to 40 ps and prints the reason. The setup arcs of ``rst_n`` and
+``ring_rst_n`` are not compared, because their flat paths end on a maximum
+delay with no capture edge.
 
 The SRAMs have a typical Liberty view only. Every figure on a path through a
 macro, in the models and in the sign-off, rests on that view with a 10 %

@@ -4,7 +4,8 @@ source flow/settings.tcl
 set step [setting_from_env HANDOFF_STEP model]
 set corner [setting_from_env HANDOFF_CORNER ss]
 set mode [setting_from_env HANDOFF_MODE func]
-set out [stage_dir handoff]
+set out [setting_from_env HANDOFF_DIR $build_dir/handoff]
+file mkdir $out
 set spef $out/${design}_$corner.spef
 puts "handoff: $step step, $corner corner into $out"
 
@@ -36,11 +37,9 @@ proc rising_arrivals {pin_name clock} {
     return [list $early $late]
 }
 
-# Turn a port delay against a reference pin into a delay against the clock alone
+# Turn a port delay against a reference pin into delays against the clock alone, one for each side
 # An input's launch counts the pin's late arrival for -max and its early one for -min.
 # An output's capture counts the early arrival for -max and the late one for -min.
-# A plain number earns no credit for the tree that the reference register shares with the launching
-# one, so output paths read up to 0.28 ns worse than against the pin, and never better.
 proc resolve_port_delay {line} {
     set pattern {^(set_input_delay|set_output_delay) (\S+) (.*)-reference_pin \[get_pins \{([^\}]+)\}\] (.*)$}
     if {![regexp $pattern $line -> command delay options pin objects]
@@ -50,25 +49,63 @@ proc resolve_port_delay {line} {
     }
     lassign [rising_arrivals $pin $clock] early late
     set sides {}
-    foreach side {-min -max} {
-        if {[regexp "(^| )${side}( |\$)" $options]} {
+    foreach side {min max} {
+        if {[regexp "(^| )-${side}( |\$)" $options]} {
             lappend sides $side
         }
     }
     if {$sides eq ""} {
-        set sides {-min -max}
+        set sides {min max}
     }
+    set rest [string trim [regsub -all {\-(min|max)( |$)} $options ""]]
     set resolved {}
     foreach side $sides {
-        set rest [string trim [regsub -all {\-(min|max)( |$)} $options ""]]
         if {$command eq "set_input_delay"} {
-            set value [expr {$delay + ($side eq "-max" ? $late : $early)}]
+            set value [expr {$delay + ($side eq "max" ? $late : $early)}]
         } else {
-            set value [expr {$delay - ($side eq "-max" ? $early : $late)}]
+            set value [expr {$delay - ($side eq "max" ? $early : $late)}]
         }
-        lappend resolved [format "%s %.6f %s %s %s" $command $value $rest $side $objects]
+        foreach port [subst $objects] {
+            lappend resolved [dict create command $command value $value rest $rest side $side clock $clock \
+                port [get_full_name $port]]
+        }
     }
     return $resolved
+}
+
+# Give a resolved port delay as an SDC line
+proc port_delay_line {delay} {
+    dict with delay {
+        return [format "%s %.6f %s -%s \[get_ports {%s}\]" $command $value $rest $side $port]
+    }
+}
+
+# Give the worst slack of every resolved port delay's port and side
+proc port_slacks {delays} {
+    set slacks {}
+    foreach delay $delays {
+        dict with delay {
+            lappend slacks [get_property [get_ports $port] slack_$side]
+        }
+    }
+    return $slacks
+}
+
+# Tell a timed slack from the INF of a port that no path reaches
+proc timed {slack} {
+    return [expr {[string is double -strict $slack] && abs($slack) < 1e6}]
+}
+
+# Put resolved port delays in place of the session's own on their ports
+proc apply_port_delays {delays} {
+    foreach delay $delays {
+        dict with delay {
+            [string map {set_ unset_} $command] -clock [get_clocks $clock] -$side [get_ports $port]
+        }
+    }
+    foreach delay $delays {
+        eval [port_delay_line $delay]
+    }
 }
 
 # Extract this corner's wires from the final DEF
@@ -106,29 +143,61 @@ if {![file exists $spef]} {
 }
 read_spef $spef
 
-# Write one mode's constraints with the port budgets as plain numbers
+# Write one mode's constraints with the port budgets as plain numbers at this corner
+# Each corner gets a file of its own, because the clock arrivals behind the numbers differ by corner. The ss
+# numbers put the -min budgets about 2 ns off at ff.
 if {$step eq "constraints"} {
     set ::clock_tree_built 1
     read_sdc [dict get $modes $mode]
     set_propagated_clock [all_clocks]
 
-    set raw $out/${design}_${mode}_raw.sdc
+    set raw $out/${design}_${mode}_${corner}_raw.sdc
     write_sdc -compatible -digits 6 $raw
     set lines [list "# Mitosis-CRE $mode mode, port delays resolved at the $corner corner after the clock tree"]
-    set resolved 0
+    set delays {}
     foreach line [split [read_text $raw] \n] {
         if {[string match "*-reference_pin*" $line]} {
-            lappend lines {*}[resolve_port_delay $line]
-            incr resolved
+            if {![info exists first_delay]} {
+                set first_delay [llength $lines]
+            }
+            lappend delays {*}[resolve_port_delay $line]
         } elseif {![string match "# generated-by:*" $line]} {
             lappend lines $line
         }
     }
     file delete $raw
-    set channel [open $out/${design}_$mode.sdc w]
+
+    # Give each port the credit that its pin-based check takes for the clock path shared with the reference
+    # register. A plain number loses it, so on the 1.0 layout output hold at ff read 21 ps below the sign-off
+    # figure and output setup at ss up to 0.14 ns. The credit is the change of the port's worst slack here.
+    set against_pin [port_slacks $delays]
+    apply_port_delays $delays
+    set credited {}
+    set largest 0.0
+    foreach delay $delays pin_slack $against_pin number_slack [port_slacks $delays] {
+        if {[timed $pin_slack] && [timed $number_slack]} {
+            set credit [expr {$pin_slack - $number_slack}]
+            dict set delay value [expr {[dict get $delay value] + ([dict get $delay side] eq "min" ? $credit : -$credit)}]
+            set largest [expr {max($largest, abs($credit))}]
+        }
+        lappend credited $delay
+    }
+
+    # Check that every port now reads its pin-based slack
+    apply_port_delays $credited
+    foreach delay $credited pin_slack $against_pin final_slack [port_slacks $credited] {
+        if {[timed $pin_slack] && [timed $final_slack] ? abs($pin_slack - $final_slack) > 0.0005
+            : [timed $pin_slack] || [timed $final_slack]} {
+            error "handoff: [dict get $delay port] reads [dict get $delay side] slack $final_slack, $pin_slack on the pin"
+        }
+    }
+
+    set lines [linsert $lines $first_delay {*}[lmap delay $credited {port_delay_line $delay}]]
+    set channel [open $out/${design}_${mode}_$corner.sdc w]
     puts $channel [join $lines \n]
     close $channel
-    puts "handoff: $mode constraints written, $resolved port delays resolved"
+    puts [format "handoff: %s constraints at %s written, %d port delays resolved, credits up to %.1f ps" \
+        $mode $corner [llength $credited] [expr {$largest * 1000}]]
     exit
 }
 
@@ -155,7 +224,9 @@ if {$corner eq "ss"} {
 
 # Constrain by the hand-off functional SDC without driving cells, so the model does not count the port
 # drivers into its arcs
-set func_sdc $out/${design}_func.sdc
+# Every corner's model takes the ss file, because the model's arcs start at the ports and no port delay
+# enters them.
+set func_sdc $out/${design}_func_ss.sdc
 if {![file exists $func_sdc]} {
     error "handoff: $func_sdc is missing, run the constraints step first"
 }

@@ -2,14 +2,27 @@
 
 source flow/settings.tcl
 set mode [setting_from_env HANDOFF_MODE func]
+set corner [setting_from_env HANDOFF_CORNER ss]
 set handoff_dir [setting_from_env HANDOFF_DIR $build_dir/handoff]
-set sdc [setting_from_env HANDOFF_SDC $handoff_dir/${design}_$mode.sdc]
+set sdc [setting_from_env HANDOFF_SDC $handoff_dir/${design}_${mode}_$corner.sdc]
 set signoff_report [setting_from_env SIGNOFF_REPORT $build_dir/signoff/$design/report.json]
-set work [setting_from_env CHECK_WORK $build_dir/checks/handoff_sdc_$mode]
-set signoff_corner ss_100C_1v60
+set work [setting_from_env CHECK_WORK $build_dir/checks/handoff_sdc_${mode}_$corner]
 set slack_tolerance 0.010
 file mkdir $work
-puts "handoff-sdc-check: $sdc in $mode mode"
+
+# Judge setup at ss and hold at ff, as sign-off does
+set judged [dict create ss {setup max} ff {hold min}]
+if {![dict exists $judged $corner] || ![dict exists $corners $corner]} {
+    puts "handoff-sdc-check: FAIL, no check is defined at corner $corner"
+    exit 1
+}
+lassign [dict get $judged $corner] check path_delay
+set library [lindex [dict get $corners $corner] 0]
+if {![regexp {__(\w+)\.lib$} $library -> signoff_corner]} {
+    puts "handoff-sdc-check: FAIL, can't name the sign-off corner of $library"
+    exit 1
+}
+puts "handoff-sdc-check: $sdc in $mode mode, $check at $signoff_corner"
 
 set results {}
 proc record {item passed detail} {
@@ -75,10 +88,10 @@ if {[catch {read_text $sdc} sdc_text]} {
 record self-contained [expr {[llength $text_faults] == 0}] \
     [expr {[llength $text_faults] ? [join [lrange $text_faults 0 4] "; "] : "plain SDC commands only"}]
 
-# Read the hand-off netlist, the slow Liberty, the hand-off parasitics and the constraints
+# Read the hand-off netlist, this corner's Liberty and parasitics, and the constraints
 set read_faults {}
-set spef $handoff_dir/${design}_ss.spef
-foreach lib [concat [list $slow_lib] $sram_libs] {
+set spef $handoff_dir/${design}_$corner.spef
+foreach lib [concat [list $library] $sram_libs] {
     lappend read_faults {*}[logged liberty [list read_liberty $lib]]
 }
 lappend read_faults {*}[logged netlist [list read_verilog $handoff_dir/$design.v]]
@@ -102,17 +115,28 @@ if {[catch {read_text $work/setup.log} setup_text]} {
 record constrained [expr {[llength $setup_faults] == 0}] \
     [expr {[llength $setup_faults] ? "[llength $setup_faults] lines from check_setup, first: [lindex $setup_faults 0]" : "every endpoint constrained"}]
 
-# Compare the worst setup slack with the sign-off figure of this mode at ss
-set key setup_slack_${mode}_${signoff_corner}_ns
+# Compare the worst slack with the sign-off figure of this mode and corner
+# A figure that is missing or not a number fails, and so does a session that times no path.
+set key ${check}_slack_${mode}_${signoff_corner}_ns
 if {[catch {
     package require json
     set figures [dict get [json::json2dict [read_text $signoff_report]] figures]
+    if {![dict exists $figures $key]} {
+        error "$signoff_report has no $key"
+    }
     set reference [dict get $figures $key]
-    set measured [worst_slack -max]
+    if {![string is double -strict $reference]} {
+        error "$key is '$reference', not a number"
+    }
+    set measured [worst_slack -$path_delay]
+    if {abs($measured) > 1e6} {
+        error "no $check path was timed"
+    }
+    report_checks -path_delay $path_delay -group_path_count 5 -format full_clock_expanded -digits 4 > $work/$check.rpt
     set gap [expr {abs($measured - $reference)}]
     record slack [expr {$gap <= $slack_tolerance}] \
-        [format "WNS %.4f ns against sign-off %.4f ns (%s), %.1f ps apart, %.0f ps allowed" \
-            $measured $reference $key [expr {$gap * 1000}] [expr {$slack_tolerance * 1000}]]
+        [format "%s WNS %.4f ns against sign-off %.4f ns (%s), %.1f ps apart, %.0f ps allowed" \
+            $check $measured $reference $key [expr {$gap * 1000}] [expr {$slack_tolerance * 1000}]]
 } message]} {
     record slack 0 "no figure: $message"
 }
@@ -120,8 +144,8 @@ if {[catch {
 # Give the verdict
 set failed [llength [lsearch -all [dict values $results] 0]]
 if {$failed || [dict size $results] != 4} {
-    puts "handoff-sdc-check: FAIL, $failed of [dict size $results] items failed for $mode"
+    puts "handoff-sdc-check: FAIL, $failed of [dict size $results] items failed for $mode at $corner"
     exit 1
 }
-puts "handoff-sdc-check: PASS, $mode"
+puts "handoff-sdc-check: PASS, $mode at $corner"
 exit 0

@@ -176,6 +176,35 @@ def common_slew(templates):
     return shared[0]
 
 
+def cell_derates(path):
+    """Give the design-wide early and late cell-delay derates of an SDC, which the top applies to the block."""
+    derates = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.startswith("set_timing_derate"):
+                continue
+            words = line.split()
+            if "[get_lib_cells" in line or "[get_cells" in line:
+                continue
+            flags = {word for word in words[1:] if word.startswith("-")}
+            values = [word for word in words[1:] if not word.startswith("-")]
+            sides = flags & {"-early", "-late"}
+            kinds = flags & {"-cell_delay", "-net_delay", "-cell_check"}
+            if len(values) != 1 or len(sides) != 1 or flags - {"-early", "-late", "-cell_delay", "-net_delay",
+                                                                 "-cell_check", "-rise", "-fall"}:
+                raise ValueError(f"{path}:{number}: can't read the derate '{line.strip()}'")
+            if kinds and "-cell_delay" not in kinds:
+                continue
+            side = sides.pop().lstrip("-")
+            value = float(values[0])
+            if derates.get(side, value) != value:
+                raise ValueError(f"{path}:{number}: a second {side} cell derate, {value}")
+            derates[side] = value
+    if set(derates) != {"early", "late"}:
+        raise ValueError(f"{path} sets no design-wide early and late cell derate")
+    return derates
+
+
 def port_arcs(arcs):
     """Give the arcs to compare: checks of inputs and late and early clock to output."""
     selected = []
@@ -199,6 +228,8 @@ def main():
     parser.add_argument("--slew", type=float, help="input and clock slew, a point of every slew index")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for the flat session")
     parser.add_argument("--sta", default="sta", help="timing tool")
+    parser.add_argument("--handoff", default=os.environ.get("HANDOFF_DIR", "build/handoff"),
+                        help="hand-off folder with the netlist, parasitics and the models' constraints")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
     tag = f"liberty-check {args.corner}:"
@@ -211,6 +242,19 @@ def main():
         print(f"{tag} FAIL, the model has arcs of {kinds} only")
         return 1
     slew = common_slew(templates) if args.slew is None else args.slew
+
+    # Put the model on the top's footing: its clock-to-output arcs take the design-wide cell derate, as the
+    # block's instance does at the top, and its setup and hold arcs stay as they are, because a cell-delay
+    # derate leaves checks alone
+    constraints = os.path.join(args.handoff, "mitosis_cre_model.sdc")
+    try:
+        derates = cell_derates(constraints)
+    except (OSError, ValueError) as error:
+        print(f"{tag} FAIL, {error}")
+        return 1
+    top_derate = {"setup": 1.0, "hold": 1.0, "output_max": derates["late"], "output_min": derates["early"]}
+    print(f"{tag} clock-to-output arcs derated by {derates['late']} late and {derates['early']} early "
+          f"at the top, from {constraints}", flush=True)
 
     # Load each output at the second load point that all its tables share
     shared = {}
@@ -241,7 +285,7 @@ def main():
             handle.write(f"{pin}\t{pins[pin]['direction']}\t{related.pop()}\t{outside:.7f}\n")
     if os.path.exists(results):
         os.remove(results)
-    environment = dict(os.environ, LIBERTY_CORNER=args.corner, LIBERTY_MODEL=args.model,
+    environment = dict(os.environ, HANDOFF_DIR=args.handoff, LIBERTY_CORNER=args.corner, LIBERTY_MODEL=args.model,
                        LIBERTY_SLEW=str(slew), LIBERTY_REQUESTS=requests, LIBERTY_RESULTS=results,
                        LIBERTY_WORK=args.work)
     command = [args.sta, "-no_init", "-threads", "4", "-exit", "scripts/liberty_check.tcl"]
@@ -270,17 +314,19 @@ def main():
                 return 1
             flat[tuple(fields[:3])] = fields[3:]
 
-    # Compare every arc at the chosen point, first with the derates, then without them
+    # Compare every arc at the chosen point on the top's footing with flat timing with the derates, and show
+    # the bare model against flat timing without them
     tolerance = TOLERANCE_NS * 1000
-    failures = underated = 0
+    failures = 0
     bounded = []
     worst = {}
-    table = [("port", "arc", "edge", "model", "flat_derated", "flat_plain", "diff_derated_ps", "diff_plain_ps",
-              "verdict")]
+    table = [("port", "arc", "edge", "model", "model_at_top", "flat_derated", "flat_plain", "diff_derated_ps",
+              "diff_plain_ps", "verdict")]
     for arc in selected:
         point = {"input_net_transition": slew, "related_pin_transition": slew,
                  "constrained_pin_transition": slew, "total_output_net_capacitance": loads.get(arc["pin"])}
         model_value = lookup(arc, point)
+        at_top = model_value * top_derate[arc["kind"]]
         measured = flat.get((arc["pin"], arc["kind"], arc["edge"]), ["none", "none"])
         differences = [None, None]
         if "none" in measured:
@@ -289,15 +335,12 @@ def main():
             verdict = "bounded by set_max_delay"
             bounded.append(arc["pin"])
         else:
-            differences = [(model_value - float(value)) * 1000 for value in measured]
+            differences = [(at_top - float(measured[0])) * 1000, (model_value - float(measured[1])) * 1000]
             explained = EXPLAINED_PS.get((arc["pin"], arc["kind"]))
             if abs(differences[0]) <= tolerance:
                 verdict = "ok"
             elif explained is not None and arc["kind"] == "hold" and 0 < differences[0] <= explained:
                 verdict = "explained"
-            elif arc["kind"].startswith("output") and abs(differences[1]) <= tolerance:
-                verdict = "ok without derates"
-                underated += 1
             else:
                 verdict = "FAIL"
         if verdict.startswith("FAIL"):
@@ -306,14 +349,14 @@ def main():
             key = (arc["kind"], side)
             if difference is not None and abs(difference) >= abs(worst.get(key, (0, ""))[0]):
                 worst[key] = (difference, f"{arc['pin']} {arc['edge']}")
-        table.append((arc["pin"], arc["kind"], arc["edge"], f"{model_value:.4f}", *measured,
+        table.append((arc["pin"], arc["kind"], arc["edge"], f"{model_value:.4f}", f"{at_top:.4f}", *measured,
                       *("-" if difference is None else f"{difference:+.1f}" for difference in differences), verdict))
     with open(os.path.join(args.work, "arcs.tsv"), "w") as handle:
         handle.writelines("\t".join(row) + "\n" for row in table)
     for row in table[1:]:
         if row[-1].startswith("FAIL"):
             print(f"{tag} {' '.join(row)}")
-    print(f"{tag} {'arc':<10} {'count':>5} {'largest model-flat, derated':>36} {'largest model-flat, no derate':>36}")
+    print(f"{tag} {'arc':<10} {'count':>5} {'largest at top - flat, derated':>36} {'largest model - flat, no derate':>36}")
     for kind in kinds:
         count = sum(1 for arc in selected if arc["kind"] == kind)
         shown = []
@@ -321,13 +364,9 @@ def main():
             difference, where = worst.get((kind, side), (None, "no path"))
             shown.append("-" if difference is None else f"{difference:+7.1f} ps at {where}")
         print(f"{tag} {kind:<10} {count:5d} {shown[0]:>36} {shown[1]:>36}")
-    if underated:
-        print(f"{tag} {underated} clock-to-output arcs match flat timing without derates only. The model's late "
-              "and early arcs leave out the on-chip variation, which the top's own derate on the model's arcs "
-              "puts back. Its setup and hold arcs carry the derates and are compared with them.")
     explained_rows = [row for row in table[1:] if row[-1] == "explained"]
     for row in explained_rows:
-        print(f"{tag} {row[0]} {row[1]} {row[2]} is {row[6]} ps above flat timing, within the "
+        print(f"{tag} {row[0]} {row[1]} {row[2]} is {row[7]} ps above flat timing, within the "
               f"{EXPLAINED_PS[(row[0], row[1])]:.0f} ps allowed: the model's writer times the a22o_1 at the end of "
               "the port's 31-load net faster than OpenSTA, so the model's hold arc errs on the safe side")
     if bounded:
