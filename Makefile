@@ -424,12 +424,15 @@ own-checks: $(BUILD)/final/$(TOP).v
 	$(MAKE) handoff-ihp
 
 # Every level from the sources: layout, views, sign-off of both kits, then the project's checks
-signoff: designs final handoff signoff/$(TOP)_power.toml $(BUILD)/synth_ihp/$(TOP).def
+# The 1.0 level first, as released, then the 1.1 level on its database
+signoff: designs final handoff signoff/$(TOP)_power.toml $(BUILD)/synth_ihp/$(TOP).def eco-synth eco-handoff
 	status=0; \
 	$(SIGNOFF_FULL) || status=1; \
 	$(SIGNOFF_IHP) || status=1; \
 	$(SIGNOFF_IHP_EARLY) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(SIGNOFF_ECO) || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 ci:
@@ -483,6 +486,46 @@ $(ECO)/final/$(TOP).odb: $(STAMPS)/eco_layout.sha256
 
 $(ECO)/final/$(TOP).gds: $(ECO)/final/$(TOP).odb eco-sources
 	$(MAKE) --no-print-directory -C $(ECO_SOURCES) -o build/final/$(TOP).odb build/final/$(TOP).gds
+
+# The change leaves the placed database as it was, so the floorplan check reads the changed layout in its place
+$(ECO)/place/$(TOP).odb: $(ECO)/final/$(TOP).odb
+	mkdir -p $(@D)
+	ln -sfn ../final/$(TOP).odb $@
+
+# Checks of the 1.1 sources on every landing: synthesis, its proof, the IHP reference, the bench and early sign-off
+.PHONY: eco-equivalence eco-ihp eco-test eco-early-synth eco-handoff eco-signoff eco-checks
+CI_TARGETS += eco-synth eco-equivalence eco-ihp eco-test eco-early-synth
+
+eco-equivalence: eco-sources
+	$(ECO_MAKE) equivalence
+
+eco-ihp: eco-sources
+	$(ECO_MAKE) synth-ihp ihp-check
+
+eco-test: eco-sources
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out $(ECO)/signoff/test
+
+eco-early-synth: eco-synth
+	signoff run signoff/$(TOP)_eco.toml --early $(ECO)/synth/$(TOP).v -j 8 --out $(ECO)/signoff/early_synth
+
+# Hand-off views, sign-off and project checks of the 1.1 level
+# Sign-off writes where the copy's checks look for the 1.0 report, so they compare against the 1.1 figures.
+SIGNOFF_ECO = signoff run signoff/$(TOP)_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO)/signoff/$(TOP)
+
+eco-handoff: eco-layout
+	$(ECO_MAKE) $(SRAM_LEFS) handoff
+
+eco-signoff: eco-synth eco-handoff
+	$(SIGNOFF_ECO)
+
+# Picture of the change's region for the run record, with the new cells and wires highlighted
+.PHONY: eco-picture
+eco-picture: eco-layout
+	PICTURE_DEF=$(ECO)/final/$(TOP).def PICTURE_PNG=doc/images/$(TOP)_eco_change.png \
+	    $(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit scripts/eco_picture.tcl
+
+eco-checks: eco-layout $(ECO)/place/$(TOP).odb
+	$(ECO_MAKE) $(SRAM_LEFS) own-checks
 
 # Pictures of the README and the run records, from the final and global-route layouts
 doc-images: layout-pictures

@@ -1,0 +1,126 @@
+===========================================
+e01: FIRST_ERROR as an ECO on the 1.0 layout
+===========================================
+
+Release 1.1 adds the read-only FIRST_ERROR register (0x103) without
+rebuilding the 1.0 layout. The RTL change is ``eco/first_error_rtl.patch``,
+applied by ``make eco-sources`` to a copy of the frozen sources. The layout
+change is ``flow/first_error.tcl``, run by ``make eco-layout`` on the 1.0
+final database (``build/final/mitosis_cre.odb``, run s09) into
+``build/eco/final``.
+
+Estimate
+========
+
+The estimate was written from the script's cell list before the first sign-off
+of the 1.1 level. Four trial runs of the stage came first, on the same day and
+the same 1.0 database, and shaped both the script and the nets figure:
+
+- Trial 1 let a general repair round follow the first route. 77 slew misses
+  on the new logic led to 84 hold buffers and 27 resized 1.0 hold buffers,
+  because the hold repair padded every endpoint to its margin. The script now
+  repairs only where the first round leaves a miss, with no hold margin.
+- Trial 2 showed the misses: the mismatch term on a one-drive cell, and the
+  new ingress flops' outputs, which run about 300 um to the register bridge
+  (1.16 ns against 1.0 ns). The script now buffers the mismatch term, uses
+  drive-2 flops there and drive-4 gates for the read select and load terms.
+- Trial 3 routed clean with no second round (68 cells, 125 touched nets).
+- Trial 4 renamed the new gates (``_cell``), because a cell and a net of one
+  name stopped the sign-off's netlist reader. Its frozen check, run alone,
+  gave 68 cells added, none moved, removed or resized, and 259 nets rerouted:
+  the router reroutes about one neighbour for each touched net.
+
+.. list-table:: Estimate and goals
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Figure
+     - Estimate
+     - Basis
+   * - cells_added
+     - 75
+     - 68 cells by construction (26 in the ingress, 42 in the register
+       bridge) and up to 7 repair buffers, as trial 2 needed
+   * - nets_rerouted
+     - 250
+     - 125 nets whose pins change (68 new, 57 of 1.0) and about as many
+       neighbours that the router takes up again
+   * - cells_moved
+     - 0
+     - Every 1.0 cell is locked during legalization
+
+The sign-off goals are twice the estimate: cells_added at most 150,
+nets_rerouted at most 500, cells_moved 0.
+
+The change
+==========
+
+.. list-table:: Cells added by ``flow/first_error.tcl``
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Group
+     - Cells
+     - Function
+   * - Ingress index flops
+     - 10
+     - ``error_burst_chain_reg``, ``error_sample_chain_reg``
+       (sdfxtp_2), on the ingress gated clock
+   * - Ingress logic
+     - 16
+     - Burst chain mux (5), hold muxes (10), mismatch buffer (1)
+   * - Bridge index flops
+     - 10
+     - ``first_burst_chain``, ``first_sample_chain`` (sdfxtp_1), on the
+       bank gated clock
+   * - Bridge logic
+     - 32
+     - Load term (4), bank gate enable (1), hold muxes (10), 0x103 read
+       decode (5), read merge (11), error merge (1)
+
+The read path of 1.0 is kept and the register is merged into it. A 1.0 read
+of 0x103 loaded 0 into ``ack_rdata_reg`` and 1 into ``ack_error_reg``, so each
+field bit is ORed into its ``ack_rdata_reg`` input and the error bit is
+cleared under the 0x103 decode. The final-netlist proof (eqcheck through
+``make eco-checks``) shows the result equal to the patched RTL.
+
+The new flops take the clock and scan enable of their nearest register of the
+same unit and gate. They are stitched into the scan chains after a register of
+their own unit and clock: the ten ingress flops between ``chain0[1]`` and
+``chain_error_reg`` in chain 6, the ten bridge flops between
+``ack_rdata_reg[10]`` and ``ack_rdata_reg[11]`` in chain 7. The chain
+lengths become 814, 814, 815, 815, 815, 815, 825 and 826 flops
+(``build/eco/final/scan_chains.txt``).
+
+.. image:: ../doc/images/mitosis_cre_eco_change.png
+   :alt: The region from x 940 to 1400 um and y 380 to 680 um of the 1.1 layout, new cells and wires highlighted
+
+The picture shows the ingress cluster at the left and the register-bridge
+cluster at the right, with the ten index lines between them
+(``make eco-picture``).
+
+Figures of the stage
+====================
+
+.. list-table:: The stage's own timing (the flow's extraction, about 0.2 ns pessimistic for setup)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.0 start
+     - After the change
+   * - Setup WNS, every mode, ss
+     - +0.888 ns
+     - +0.888 ns
+   * - Hold WNS, every mode, ff
+     - +0.135 ns
+     - +0.135 ns
+   * - Slew and load violations
+     - 0
+     - 0
+   * - Worst SRAM address slew, ss
+     - 0.0375 ns
+     - 0.0375 ns
+   * - Run time
+     - 
+     - 16 s of stage time, about 2 minutes with stream
