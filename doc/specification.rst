@@ -900,3 +900,44 @@ of 18 of headroom below the clamp at 65,535. A shift of 8 was tried first and
 gave gain words with a median of 56 and errors up to 4.95 dB in deep notches of
 the channel. The peak delay error stays
 within the 1/256 tap step of frac.
+
+
+Release 1.1 change
+==================
+
+Release 1.1 is built as a change to the signed-off 1.0 layout, so the 1.0
+floorplan, clock trees, scan chains and routing stay in place. The RTL change
+is kept as a patch on the 1.0 sources, and ``make`` builds the 1.1 level from a
+patched copy beside the 1.0 level. The layout change is a script on the 1.0
+final database. It adds 68 cells in free sites near the logic that they serve:
+26 beside the ingress registers that hold the chain indices and 42 beside the
+register bridge's access and answer registers. No 1.0 cell is moved, removed
+or resized.
+
+The register bridge's read path of 1.0 is kept. A 1.0 read of 0x103 loaded 0
+into the answer register with error = 1, so the 1.1 fields are ORed into the
+answer register's inputs, and the error bit is cleared, under a decode of
+0x103 in the decode state. The new flops join the gated clock of their unit
+(``u_clock_gate`` of the ingress, ``u_bank_gate`` of the register bridge, whose
+enable gains the load term) at the nearest leaf, and the scan chains take them
+in after a register of the same unit and clock.
+
+.. list-table:: Scan chains in release 1.1
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Chain
+     - Flops
+     - Change from 1.0
+   * - 0 to 5
+     - 814 to 815
+     - None
+   * - 6
+     - 825
+     - The ten ingress index flops after ``u_ingress.chain0[1]``
+   * - 7
+     - 826
+     - The ten bridge index flops after ``u_reg_bridge/ack_rdata_reg[10]``
+
+The run record *e01: FIRST_ERROR as an ECO on the 1.0 layout* gives the
+estimate, the cost and the timing before and after.
