@@ -936,7 +936,7 @@ in after a register of the same unit and clock.
      - 825
      - The ten ingress index flops after ``u_ingress.chain0[1]``
    * - 7
-     - 826
+     - 825
      - The ten bridge index flops after ``u_reg_bridge/ack_rdata_reg[10]``
 
 The run record *e01: FIRST_ERROR as an ECO on the 1.0 layout* gives the

@@ -89,8 +89,9 @@ same unit and gate. They are stitched into the scan chains after a register of
 their own unit and clock: the ten ingress flops between ``chain0[1]`` and
 ``chain_error_reg`` in chain 6, the ten bridge flops between
 ``ack_rdata_reg[10]`` and ``ack_rdata_reg[11]`` in chain 7. The chain
-lengths become 814, 814, 815, 815, 815, 815, 825 and 826 flops
-(``build/eco/final/scan_chains.txt``).
+lengths become 814, 814, 815, 815, 815, 815, 825 and 825 flops, chain 7 also
+holding its ring-to-core lockup latch (``build/eco/final/scan_chains.txt``,
+traced by the floorplan check).
 
 .. image:: ../doc/images/mitosis_cre_eco_change.png
    :alt: The region from x 940 to 1400 um and y 380 to 680 um of the 1.1 layout, new cells and wires highlighted
