@@ -13,9 +13,14 @@ named in the README, unless another run is named.
 Hand-off files
 ==============
 
-``make handoff`` writes the views of the final layout into ``build/handoff``,
-and ``make signoff`` adds the IHP reference files and runs every check in
-the table.
+``make handoff`` writes the views of the 1.0 final layout into
+``build/handoff``, and ``make signoff`` adds the IHP reference files and runs
+every check in the table. Release 1.1 comes as the same set of files for the
+1.1 layout in ``build/eco/handoff`` (``make eco-handoff``), with its IHP
+reference in ``build/eco/synth_ihp``. Both levels have the same ports, pins,
+outline and keep-outs, and every check in the table runs on each. The 1.1
+block differs from 1.0 only in the FIRST_ERROR register and in the lengths
+of two scan chains (see Scan).
 
 .. list-table::
    :header-rows: 1
@@ -310,9 +315,12 @@ Scan
 
 ``scan_mode`` and ``scan_en`` must be 0 in functional mode. For shift, set
 both to 1 and clock ``clk`` and ``ring_clk`` together at 50 ns. The eight
-chains run from ``scan_in[i]`` to ``scan_out[i]`` with 814 or 815 flops each.
-They are stitched by placement, so their order follows the layout and is
-listed in the layout's chain report (``build/place/scan_chains.txt``). Where
+chains run from ``scan_in[i]`` to ``scan_out[i]`` with 814 or 815 flops each
+in release 1.0. They are stitched by placement, so their order follows the
+layout and is listed in the layout's chain report
+(``build/place/scan_chains.txt``). Release 1.1 adds ten flops to each of
+chains 6 and 7, which then hold 825 flops each, so a full shift takes 825
+``clk`` cycles instead of 815 (``build/eco/final/scan_chains.txt``). Where
 a chain passes from ``ring_clk`` flops to ``clk`` flops it goes through a
 lockup latch. ``scan_mode`` = 1 takes both resets straight from their pins,
 and ``scan_en`` = 1 opens every clock gate. ``make scan-shift-check`` flushes every chain of
