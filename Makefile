@@ -473,6 +473,54 @@ ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SOURCES) $(ECO_LAYOUT_FILES:%=-
 eco-synth: eco-sources
 	$(ECO_MAKE) synth
 
+# Mutants of the FIRST_ERROR change, each on a fresh copy of the 1.1 RTL
+# Each named run must first pass on the unchanged copy, because a run that fails anyway shows nothing. A mutant
+# counts as caught only when its run ends in BENCH FAIL with the miss that the patch names.
+.PHONY: eco-mutants
+ECO_MUTANTS := $(sort $(wildcard tests/cases/first_error_mutant_*.patch))
+ECO_MUTANT_WORK := $(ECO)/mutants
+ECO_DESIGN_FIELD = python3 -c 'import json, sys; d = json.load(open("designs/$(TOP)_eco.json")); \
+	print("\n".join(d["bench"]["files"] if sys.argv[1] == "bench" else d["files"]))'
+
+# File list of the 1.1 bench on an RTL folder: $(call eco_files,RTL_DIR,FILE_LIST)
+eco_files = { $(ECO_DESIGN_FIELD) rtl | sed "s|^$(ECO_SOURCES)/rtl/|$(1)/|"; ls $(ECO_SOURCES)/tb/models/*.v; \
+	$(ECO_DESIGN_FIELD) bench; } > $(2)
+
+eco-mutants: eco-sources
+	@test -n "$(ECO_MUTANTS)" || { echo "eco-mutants: no mutant in tests/cases"; exit 1; }
+	rm -rf $(ECO_MUTANT_WORK)
+	mkdir -p $(ECO_MUTANT_WORK)/unchanged
+	$(call eco_files,$(ECO_SOURCES)/rtl,$(ECO_MUTANT_WORK)/unchanged/files.f)
+	sed -n 's/^Run: //p' $(ECO_MUTANTS) | sort -u > $(ECO_MUTANT_WORK)/runs.txt
+	while read -r run; do \
+	    log=$(ECO_MUTANT_WORK)/unchanged/$$(echo "$$run" | tr -c 'a-z0-9\n' '_').log; \
+	    echo "eco-mutants: $$run on the unchanged RTL"; \
+	    if ! timeout 600 $(call simulate,$$run,$(ECO_MUTANT_WORK)/unchanged/files.f) > $$log 2>&1 < /dev/null \
+	        || ! grep -qx 'BENCH PASS' $$log; then \
+	        echo "eco-mutants: $$run fails without a mutant (see $$log), so it can judge none"; exit 1; \
+	    fi; \
+	done < $(ECO_MUTANT_WORK)/runs.txt
+	status=0; \
+	for patch in $(ECO_MUTANTS); do \
+	    name=$$(basename $$patch .patch); work=$(ECO_MUTANT_WORK)/$$name; \
+	    run=$$(sed -n 's/^Run: //p' $$patch); expect=$$(sed -n 's/^Expect: //p' $$patch); \
+	    if [ -z "$$run" ] || [ -z "$$expect" ]; then echo "eco-mutants: $$patch lacks Run or Expect"; exit 1; fi; \
+	    mkdir -p $$work; cp -r $(ECO_SOURCES)/rtl $$work/; \
+	    patch -s -p0 -d $$work < $$patch || exit 1; \
+	    $(call eco_files,$$work/rtl,$$work/files.f); \
+	    echo "eco-mutants: $$name, $$run"; \
+	    if timeout 600 $(call simulate,$$run,$$work/files.f) > $$work/sim.log 2>&1 < /dev/null; then \
+	        echo "eco-mutants: $$name survived $$run"; status=1; \
+	    elif ! grep -q '^BENCH FAIL' $$work/sim.log; then \
+	        echo "eco-mutants: $$name ended without a bench verdict (see $$work/sim.log)"; status=1; \
+	    elif ! grep -q "MISS .*$$expect" $$work/sim.log; then \
+	        echo "eco-mutants: $$name failed without the miss '$$expect' (see $$work/sim.log)"; status=1; \
+	    else \
+	        echo "eco-mutants: $$name caught with '$$expect'"; \
+	    fi; \
+	done; \
+	exit $$status
+
 # The change as a scripted stage on the 1.0 database, then the stream of its GDS in the copy
 .PHONY: eco-layout
 INPUTS_eco_layout = $(BUILD)/final/$(TOP).odb $(BUILD)/final/ss.spef $(BUILD)/final/ff.spef $(BUILD)/place/scan_chains.txt \

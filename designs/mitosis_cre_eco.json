@@ -63,7 +63,8 @@
       "+test=errors",
       "+test=clear",
       "+test=framing",
-      "+test=drain"
+      "+test=drain",
+      "+test=first_error"
     ]
   },
   "spec": "doc/specification.rst",

@@ -19,6 +19,13 @@ memories and the core's reset mux inside the design (section "Probe bench").
 The main bench gives it only the name of the stretch under way and a count of
 table accesses.
 
+Release 1.1 adds the FIRST_ERROR register. The 1.0 sources are frozen, so the
+1.1 bench is the 1.0 bench with ``eco/first_error_tb.patch`` applied after the
+RTL patch. ``make eco-sources`` builds both in ``build/eco/src``, and
+``signoff/mitosis_cre_eco.toml`` signs off that level with the runs listed in
+``designs/mitosis_cre_eco.json``. The 1.1 bench adds one run, ``first_error``,
+and checks FIRST_ERROR in every run.
+
 Testbench
 =========
 
@@ -59,7 +66,8 @@ must deliver next.
        ``DISCARD_COUNT``. It keeps its own ``search_forced``, which a core
        reset sets and which a start, or ENABLE at 0 after the reset, clears.
        Because ENABLE is 0 after power-on, the first start follows
-       MODE.ALIGNED.
+       MODE.ALIGNED. From release 1.1 it also keeps the FIRST_ERROR word
+       that the first mismatch after a core reset or ERR_CLEAR sets.
    * - Reference model
      - Computes correlation, scaling, averaging with the fresh flags, DFT,
        CORDIC and peak entry as the arithmetic section of the specification
@@ -145,13 +153,21 @@ Checks in every run
        while words are queued.
    * - Watchdog
      - A run that is still going after 4 ms of simulated time fails.
+   * - FIRST_ERROR (1.1)
+     - Every answer to a read of 0x103 equals the ingress model's word. While
+       VALID is 0 the whole word must be 0, otherwise bits [4:0], [12:8] and
+       [31] are compared. The word from before the model's last change is
+       also accepted when that change came after the read was sent, because
+       the core takes a mismatch a few cycles after its transfer.
 
 The probe bench adds the checks of section "Probe bench" to every run.
 
 At quiet points the runs also read ``CORE_STATUS`` and compare RUNNING,
 IDLE and the three sticky flags with the model, and compare ``BURST_COUNT``,
 ``DISCARD_COUNT`` and the whole peak table. For an entry that the model
-holds invalid, only the valid bit is compared.
+holds invalid, only the valid bit is compared. From release 1.1 each
+``CORE_STATUS`` read at a quiet point is followed by a read of FIRST_ERROR,
+whose VALID must equal the CHAIN_ERROR just read.
 
 Power-on
 --------
@@ -173,16 +189,18 @@ Runs
 Each run is selected with ``+test=NAME``. Every run comes out of power-on
 reset, loads the reference sequences that it uses and the whole twiddle
 table over the ring, and reads some words back. The findings named in the
-last column are those of the *Mitosis-CRE design review*.
+fourth column are those of the *Mitosis-CRE design review*. The last column
+gives the release that added the run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 36 34 16
+   :widths: 14 35 33 10 8
 
    * - Run
      - Drives
      - Checks
      - Covers
+     - Release
    * - ``workload``
      - BURST_LEN 512, ALIGNED 1, a sample offered in every cycle and
        ``res_ready`` held high, for three rounds of chains 0 to 31. The
@@ -198,6 +216,7 @@ last column are those of the *Mitosis-CRE design review*.
        exactly 32,768 cycles after the round before them. No sample and no
        word moves in the quiet stretches.
      - DR1, R1
+     - 1.0
    * - ``random``
      - Three segments. Each has random legal BURST_LEN, WIN_OFFSET, REF_SEL
        and both shifts, 9 to 11 bursts of random chains (30% of them repeat
@@ -209,6 +228,7 @@ last column are those of the *Mitosis-CRE design review*.
      - Both IDLE bits read 0 during the hold-off. Results, counts and status
        after each segment, and the peak table at the end.
      - DR3
+     - 1.0
    * - ``disable``
      - Config writes while enabled. A disable in the third burst, followed
        at once by a twiddle write, a reference write and a reference read.
@@ -222,6 +242,7 @@ last column are those of the *Mitosis-CRE design review*.
        the rest of that burst, and DISCARD_COUNT equals the count. The
        refused twiddle word still holds its old value.
      - DR2, R2, R4
+     - 1.0
    * - ``core_reset``
      - ``rst_n`` alone for the minimum length (eight ``ring_clk`` cycles)
        during ten twiddle writes, asserted 0 to 9 ``ring_clk`` cycles after
@@ -242,6 +263,7 @@ last column are those of the *Mitosis-CRE design review*.
        peak table (only chains seen since the reset are valid) match the
        model.
      - DR4
+     - 1.0
    * - ``ring_reset``
      - ``ring_rst_n`` alone, asserted 0 to 10 ``ring_clk`` cycles (at a
        random phase) after an ENABLE write is requested, and 0 to 12
@@ -257,6 +279,7 @@ last column are those of the *Mitosis-CRE design review*.
        peak entry read correctly. The frame sent in the first cycle after
        each reset is dropped and sent again.
      - DR5
+     - 1.0
    * - ``both_resets``
      - Both reset pins for the minimum length during six twiddle writes, as
        in ``ring_reset``. Then both in mid-traffic, first at the same
@@ -268,13 +291,16 @@ last column are those of the *Mitosis-CRE design review*.
        the ring reset has cleared ENABLE before the core leaves its reset.
        The second searches, and the results match the model.
      - DR6
+     - 1.0
    * - ``errors``
      - Six illegal pairs of BURST_LEN and WIN_OFFSET while the front-end
        offers samples. The legal corners 288/1 and 512/225. A burst whose
        chain index changes at a random sample. Table accesses while running.
        Twenty-two addresses outside the map, on both sides of 0x100 and next
-       to every decoded range, and writes to six read-only registers. Passing
-       frames in 45% of the ring's cycles.
+       to every decoded range, and writes to the read-only registers. Passing
+       frames in 45% of the ring's cycles. In release 1.1, 0x183 takes the
+       place of 0x103 among the addresses, and FIRST_ERROR joins the six
+       read-only registers.
      - CONFIG_ERROR with no start and no sample taken, CHAIN_ERROR with the
        burst still processed, TABLE_ERROR, and each flag cleared by
        ERR_CLEAR. After a refused start, ERR_CLEAR with ENABLE still set
@@ -283,6 +309,7 @@ last column are those of the *Mitosis-CRE design review*.
        running succeeds. Every illegal access answers with error and changes
        nothing.
      - R4
+     - 1.0
    * - ``clear``
      - Two rounds over five chains. A burst of one chain, with its next
        burst right behind it, and CLEAR written about 800 cycles after the
@@ -293,6 +320,7 @@ last column are those of the *Mitosis-CRE design review*.
        starts fresh. Peak entries written before the CLEAR read invalid, and
        those written after it read valid with the model's tap and fraction.
      - R3
+     - 1.0
    * - ``framing``
      - A start with ALIGNED 0 while the front-end is in mid-burst, then a
        start at a burst boundary, then a single chain with ALIGNED 1. Then
@@ -306,6 +334,7 @@ last column are those of the *Mitosis-CRE design review*.
        stays 0. After ENABLE is cleared and set, the first sample is sample
        0 and every burst gives its words.
      - R1, DR4
+     - 1.0
    * - ``drain``
      - BURST_LEN 300 and ALIGNED 1. With the result port held, one chain
        comes twice and two other chains follow. The averager then holds the
@@ -324,6 +353,35 @@ last column are those of the *Mitosis-CRE design review*.
        the dropped burst. A twiddle read answers without error once the
        engine is stopped and idle.
      - DR2, DR3, R2
+     - 1.0
+   * - ``first_error``
+     - BURST_LEN 288 and ALIGNED 1. Bursts with mismatches at chosen
+       samples: the first at sample 1 to 40 with more after it, a burst
+       named by a first sample that differs from all the others, and a
+       mismatch on the last sample, each after an ERR_CLEAR. Then three
+       races, each swept over 16 offsets in clk cycles: ENABLE cleared
+       around the last sample of a burst, which carries a mismatch (one
+       sweep), a mismatch against an ERR_CLEAR write while an earlier one is
+       held (three sweeps, inside one burst of 512), and a mismatch against
+       a FIRST_ERROR read and a CORE_STATUS read (two sweeps each). For the
+       races the front-end offers one sample at a time. Then a ring reset
+       and a core reset alone, a core reset and a ring reset in traffic with
+       mismatches, and a core reset with ENABLE held while a stream whose
+       first three samples carry three chain indices waits at the port.
+     - FIRST_ERROR holds the burst index and sample index of the first
+       mismatch with VALID = 1, through later mismatches and across a stop
+       and the next start. It reads 0 after ERR_CLEAR and then takes the
+       next mismatch. At the stop, VALID must follow BURST_COUNT, because
+       the burst completes exactly when its last sample is taken before the
+       stop. Against ERR_CLEAR the answer is 0 or the new mismatch, never
+       the held one. A read in the cycle of a mismatch answers the old or
+       the new value, and the next read the new one. Each race must show a
+       step between two neighbouring offsets, which puts the two events in
+       one clk cycle. The earliest read after each core reset answers 0, the
+       first read after each ring reset answers the held word, and the
+       waiting stream gives the second and third samples' indices.
+     -
+     - 1.1
 
 Probe bench
 ===========
@@ -434,7 +492,9 @@ until the enabling write reaches the core.
 
 The sign-off runs the probe bench as an extra bench of its coverage and
 mutant checks, with the runs of the main bench and ``+idle_cycles=2000`` added
-to ``workload``. Its bench and gatesim checks run ``tb_mitosis_cre`` alone, and
+to ``workload``. In release 1.1 the register bridge's bank gate also opens when
+a first chain error is taken. No judged stretch holds a chain error, so the
+probes are unchanged, and the 1.1 list adds ``first_error``. Its bench and gatesim checks run ``tb_mitosis_cre`` alone, and
 at a release only that bench counts. ``make probe-bench`` runs the probe bench
 in the four-state simulator, and ``make probe-bench-case`` runs it on three
 copies of the RTL, each with a fault from ``tests/cases`` that the probe bench
@@ -444,7 +504,9 @@ Running the bench
 =================
 
 The bench runs from the repository root, once for each entry of the
-``plusargs`` list in ``designs/mitosis_cre.json``. The sign-off adds
+``plusargs`` list in ``designs/mitosis_cre.json``, or in
+``designs/mitosis_cre_eco.json`` for release 1.1, which adds ``first_error``
+as the twelfth run. The sign-off adds
 ``+period_ns=12.5`` last. ``make sim`` runs every entry in the 4-state
 simulator, and the sign-off's bench check builds the same files in Verilator
 (``--binary --timing``). The tools that run each step are listed in the
@@ -505,6 +567,55 @@ and 4.7 s for the probe bench.
      - 22 of 22, every run of the main bench on the synthesized and the
        final netlist
      - ``signoff_gatesim``
+
+Release 1.1 results
+-------------------
+
+The 1.1 bench fails every run on the patched RTL. The ring stop
+(``ring_node``) decodes the core-side registers as 0x100 to 0x102 and
+excludes addr[1:0] = 3, and the RTL patch of release 1.1 leaves it as it is.
+The ring stop therefore answers every read of 0x103 in the frame's first pass
+with error = 1, and the core's FIRST_ERROR can never be read. Every run reads
+0x103 at its quiet points, so every run reports the miss ``read of 103
+answered with error 1, expected 0``. The runs stay in as listed misses until
+the ring stop decodes 0x103.
+
+To check the rest of the bench, the same runs were also made on a copy of
+the 1.1 RTL whose ring stop decodes 0x100 to 0x103. That copy is not part of
+the design.
+
+.. list-table:: Function checks of release 1.1
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - RTL and checks
+     - Result
+     - Folder
+   * - Patched RTL, design and bench
+     - Design passes. Bench 0 of 12 runs pass, each on reads of 0x103
+       answered with error 1.
+     - ``signoff_tb``
+   * - Patched RTL, bench, coverage and mutants
+     - Bench 0 of 12 runs pass. Coverage and mutants end in error, because
+       their runs fail with no mutant on, so neither gives a figure.
+     - ``signoff_tb_full``
+   * - Copy with 0x103 decoded in the ring stop, design, bench, coverage and
+       mutants
+     - Bench 12 of 12 runs pass, 5.9 s of simulation, round 33,614 cycles.
+       Lines 99.4 % (962 of 968), branches 99.3 % (453 of 456), the same with
+       the main bench alone. Mutants 29 of 30 over all modules and 19 of 20
+       in control logic, 29 and 16 with the main bench alone, with the same
+       two survivors as release 1.0.
+     - ``signoff_ringfix``
+   * - Both copies, each run of both benches in the four-state simulator
+     - Patched RTL 0 of 12 runs pass on the main bench. Copy 12 of 12 on
+       the main bench and 12 of 12 on the probe bench.
+     - ``work``
+
+The folders are under ``build``. The sign-off runs were
+``signoff run signoff/mitosis_cre_eco.toml --only design,bench -j 4`` and
+``--only bench,coverage,mutants -j 4``, and the same command on a copy of the
+configuration that names the changed copy of the RTL.
 
 Checks beside the testbench
 ===========================
@@ -574,6 +685,18 @@ Some rules cannot be reached or placed from the ports:
   IDLE alone, which is the AND of the seven units' reports.
 * Gated edges are counted on the RTL and on the sign-off's mutant netlist.
   No run on the synthesized or final netlist counts them.
+* The moment at which ERR_CLEAR, the ENABLE level or a request reaches
+  the core cannot be seen from the ports. The ``first_error`` races therefore
+  sweep the mismatch over neighbouring clk cycles, and a step in the answer
+  between two offsets shows that one offset put both events in one cycle. A
+  design in which ERR_CLEAR won over a mismatch in its own cycle would move
+  that step by one offset and answer the same, so it is not detected.
+* The races count offsets in rising ``clk`` edges from a falling
+  ``ring_clk`` edge. The ring stop takes the own frame 1.5 ``ring_clk``
+  periods later, just after the sixth rising ``clk`` edge at every phase, so
+  each offset keeps its place against the crossing while the phase walks.
+  Only a phase in which the two edges fall within 24 ps of each other moves
+  it.
 * ENABLE counts as seen at 0 only after 4 ``clk`` cycles out of a core
   reset. A ring write cannot be timed that closely, so ENABLE is either
   held across a core reset or written well after it, and the model clears
@@ -650,3 +773,56 @@ The divider term of ``peak_finder.idle``. You can follow this in
 5. ``units_idle`` is therefore 0 whenever the divider term matters, with or
    without it. The probe bench cannot watch ``peak_finder.idle`` itself,
    because the mutant netlist keeps no unit port by name.
+
+Release 1.1 mutants
+===================
+
+Each mutant below is a patch of one changed line of the 1.1 RTL, in
+``tests/cases/first_error_mutant_*.patch``. The patch names the bench run
+that must catch it and the miss that it must report. ``make eco-mutants``
+builds ``build/eco/src``, runs each named run on the unchanged RTL, which
+must pass, and then runs it on a fresh copy of the RTL with each patch, which
+must end in ``BENCH FAIL`` with the named miss. A run that ends without a
+verdict counts as a failure of the check, not as a caught mutant.
+
+On the patched RTL the check stops at the unchanged runs, because they fail
+on the reads of 0x103 (section "Release 1.1 results"). On the copy whose ring
+stop decodes 0x103, all ten mutants were caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Mutant
+     - Run
+     - Caught by
+   * - FIRST_ERROR decoded at 0x113
+     - ``first_error``
+     - Reads of 0x103 answered with error 1
+   * - Sample index read without the VALID mask
+     - ``first_error``
+     - Non-zero word with VALID 0 after ERR_CLEAR
+   * - Capture without the ERR_CLEAR term
+     - ``first_error``
+     - The held word comes back in the ERR_CLEAR race
+   * - Capture on every mismatch
+     - ``first_error``
+     - Later mismatches replace the first
+   * - Burst and sample indices swapped in the read word
+     - ``first_error``
+     - First capture
+   * - VALID read as 1
+     - ``errors``
+     - VALID 1 beside CHAIN_ERROR 0 at a quiet point
+   * - Bank gate without the capture term
+     - ``first_error``
+     - Indices not loaded at the first capture
+   * - Bank gate without the ERR_CLEAR term of the capture
+     - ``first_error``
+     - The held indices stay in the ERR_CLEAR race
+   * - Ingress mismatch without the burst-start condition
+     - ``first_error``
+     - A burst's first sample taken as the first mismatch
+   * - Ingress sample index taken from the burst
+     - ``first_error``
+     - First capture

@@ -134,4 +134,5 @@ plusargs = [
   "+test=clear",
   "+test=framing",
   "+test=drain",
+  "+test=first_error",
 ]
