@@ -914,7 +914,10 @@ final database. It adds 68 cells in free sites near the logic that they serve:
 register bridge's access and answer registers. No 1.0 cell is moved, removed
 or resized.
 
-The register bridge's read path of 1.0 is kept. A 1.0 read of 0x103 loaded 0
+The ring stop's decode of the core registers drops its addr[1:0] != 3 term,
+so reads of 0x100 to 0x103 go to the core. In the layout this is one input
+of one and3 moved onto another net. The register bridge's read path of 1.0
+is kept. A 1.0 read of 0x103 loaded 0
 into the answer register with error = 1, so the 1.1 fields are ORed into the
 answer register's inputs, and the error bit is cleared, under a decode of
 0x103 in the decode state. The new flops join the gated clock of their unit

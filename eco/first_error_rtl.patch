@@ -1,6 +1,6 @@
 diff -ru a/rtl/ingress.v b/rtl/ingress.v
---- a/rtl/ingress.v	2026-12-25 23:43:43.416440027 +0000
-+++ b/rtl/ingress.v	2026-12-25 23:43:43.621627764 +0000
+--- a/rtl/ingress.v
++++ b/rtl/ingress.v
 @@ -22,6 +22,8 @@
    output [4:0] buf1_chain,
    input [1:0] buf_release,
@@ -61,8 +61,8 @@ diff -ru a/rtl/ingress.v b/rtl/ingress.v
    assign burst_count = burst_count_reg;
    assign idle = !busy;
 diff -ru a/rtl/mitosis_cre.v b/rtl/mitosis_cre.v
---- a/rtl/mitosis_cre.v	2026-12-25 23:43:43.416487345 +0000
-+++ b/rtl/mitosis_cre.v	2026-12-25 23:43:43.622388248 +0000
+--- a/rtl/mitosis_cre.v
++++ b/rtl/mitosis_cre.v
 @@ -113,6 +113,8 @@
    wire [2:0] avg_shift;
    wire clear;
@@ -91,8 +91,8 @@ diff -ru a/rtl/mitosis_cre.v b/rtl/mitosis_cre.v
      .burst_count(burst_count),
      .idle(ingress_idle)
 diff -ru a/rtl/reg_bridge.v b/rtl/reg_bridge.v
---- a/rtl/reg_bridge.v	2026-12-25 23:43:43.416639961 +0000
-+++ b/rtl/reg_bridge.v	2026-12-25 23:43:43.622030057 +0000
+--- a/rtl/reg_bridge.v
++++ b/rtl/reg_bridge.v
 @@ -29,6 +29,8 @@
    output [2:0] avg_shift,
    output clear,
@@ -177,3 +177,15 @@ diff -ru a/rtl/reg_bridge.v b/rtl/reg_bridge.v
    // Hold the answer
    always @(posedge bank_clk) begin
      if (decode_answer) begin
+diff -ru a/rtl/ring_node.v b/rtl/ring_node.v
+--- a/rtl/ring_node.v
++++ b/rtl/ring_node.v
+@@ -117,7 +117,7 @@
+   wire hit_win_offset = frame_addr == ADDR_WIN_OFFSET;
+   wire hit_mode = frame_addr == ADDR_MODE;
+   wire hit_config = hit_burst_len | hit_win_offset | hit_mode;
+-  wire hit_core_register = (frame_addr[11:2] == 10'h040) & (frame_addr[1:0] != 2'b11);
++  wire hit_core_register = frame_addr[11:2] == 10'h040;
+   wire hit_ref = frame_addr[11:9] == 3'b010;
+   wire hit_twiddle = frame_addr[11:9] == 3'b100;
+   wire hit_peak = frame_addr[11:5] == 7'h60;

@@ -274,6 +274,73 @@ set error_answer [pin_net $flop D]
 set error_merged [new_net u_reg_bridge/first_error_error]
 add_cell sky130_fd_sc_hd__and2b_1 u_reg_bridge/first_error_error $x $y [list A_N $select B $error_answer X $error_merged]
 reconnect $flop D $error_merged
+# Give the net of the input buffer behind a port
+proc port_copy {port} {
+    set bterm [$::block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "first_error: no port $port"
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[string match *__*buf_* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+            return [[[$iterm getInst] findITerm X] getNet]
+        }
+    }
+    error "first_error: no input buffer behind $port"
+}
+
+# Give the instances on a net whose master matches a pattern
+proc loads_of {net pattern} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match $pattern [[$inst getMaster] getName]]} {
+            lappend found $inst
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# Pass reads of 0x103 from the ring stop to the core
+# The ring stop's 1.0 decode of the core registers takes addr[8], addr[3:2] = 0 and addr[1:0] != 3 into one
+# and3. Its addr[1:0] input is moved onto its addr[3:2] input, which drops the term, so 0x100 to 0x103 reach
+# the core. No cell is added for it.
+set address_0 [port_copy "ring_in_addr\[0\]"]
+set address_1 [port_copy "ring_in_addr\[1\]"]
+set address_8 [port_copy "ring_in_addr\[8\]"]
+set low_pair {}
+foreach inst [loads_of $address_0 *__nand2_*] {
+    if {[string match u_ring_node/* [$inst getName]] && [[$inst findITerm B] getNet] eq $address_1} {
+        lappend low_pair $inst
+    }
+}
+if {[llength $low_pair] != 1} {
+    error "first_error: [llength $low_pair] ring-stop gates take addr\[1:0\] into one nand2, expected one"
+}
+set low_pair_net [[[lindex $low_pair 0] findITerm Y] getNet]
+set decode {}
+foreach inst [loads_of $low_pair_net *__and3_*] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq $address_8} {
+            lappend decode $inst
+        }
+    }
+}
+if {[llength $decode] != 1} {
+    error "first_error: [llength $decode] ring-stop and3 gates join addr\[8\] and addr\[1:0\] != 3, expected one"
+}
+set decode [lindex $decode 0]
+set kept_input ""
+foreach pin {A B C} {
+    set net [[$decode findITerm $pin] getNet]
+    if {$net eq $low_pair_net} {
+        set dropped_pin $pin
+    } elseif {$net ne $address_8} {
+        set kept_input $net
+    }
+}
+reconnect [$decode getName] $dropped_pin $kept_input
+puts "first_error: [$decode getName]/$dropped_pin moved from [$low_pair_net getName] to [$kept_input getName]"
+
 puts "first_error: [llength $added] cells added by the change"
 
 # Legalize the new cells alone

@@ -43,8 +43,9 @@ the same 1.0 database, and shaped both the script and the nets figure:
        bridge) and up to 7 repair buffers, as trial 2 needed
    * - nets_rerouted
      - 250
-     - 125 nets whose pins change (68 new, 57 of 1.0) and about as many
-       neighbours that the router takes up again
+     - 127 nets whose pins change (68 new, 59 of 1.0, two of them in the
+       ring stop) and about as many neighbours that the router takes up
+       again
    * - cells_moved
      - 0
      - Every 1.0 cell is locked during legalization
@@ -77,6 +78,13 @@ The change
      - 32
      - Load term (4), bank gate enable (1), hold muxes (10), 0x103 read
        decode (5), read merge (11), error merge (1)
+
+The ring stop of 1.0 answered a read of 0x103 itself with error = 1, because
+its decode of the core registers excluded addr[1:0] = 3. That term enters one
+and3 of the ring stop, whose addr[1:0] input is moved onto its addr[3:2]
+input, so the ring stop passes 0x100 to 0x103 to the core with no new cell.
+The bench of release 1.1 found this: every one of its runs failed on the first
+patch, which changed only the ingress and the register bridge.
 
 The read path of 1.0 is kept and the register is merged into it. A 1.0 read
 of 0x103 loaded 0 into ``ack_rdata_reg`` and 1 into ``ack_error_reg``, so each
