@@ -542,7 +542,7 @@ $(ECO)/place/$(TOP).odb: $(ECO)/final/$(TOP).odb
 
 # Checks of the 1.1 sources on every landing: synthesis, its proof, the IHP reference, the bench and early sign-off
 .PHONY: eco-equivalence eco-ihp eco-test eco-early-synth eco-handoff eco-signoff eco-checks
-CI_TARGETS += eco-synth eco-equivalence eco-ihp eco-test eco-early-synth
+CI_TARGETS += eco-synth eco-equivalence eco-ihp eco-test eco-early-synth eco-mutants
 
 eco-equivalence: eco-sources
 	$(ECO_MAKE) equivalence
