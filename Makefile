@@ -425,13 +425,13 @@ own-checks: $(BUILD)/final/$(TOP).v
 
 # Every level from the sources: layout, views, sign-off of both kits, then the project's checks
 # The 1.0 level first, as released, then the 1.1 level on its database
-signoff: designs final handoff signoff/$(TOP)_power.toml $(BUILD)/synth_ihp/$(TOP).def eco-synth eco-handoff
+signoff: designs final handoff signoff/$(TOP)_power.toml $(BUILD)/synth_ihp/$(TOP).def
 	status=0; \
 	$(SIGNOFF_FULL) || status=1; \
 	$(SIGNOFF_IHP) || status=1; \
 	$(SIGNOFF_IHP_EARLY) || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(SIGNOFF_ECO) || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
@@ -541,8 +541,8 @@ $(ECO)/place/$(TOP).odb: $(ECO)/final/$(TOP).odb
 	ln -sfn ../final/$(TOP).odb $@
 
 # Checks of the 1.1 sources on every landing: synthesis, its proof, the IHP reference, the bench and early sign-off
-.PHONY: eco-equivalence eco-ihp eco-test eco-early-synth eco-handoff eco-signoff eco-checks
-CI_TARGETS += eco-synth eco-equivalence eco-ihp eco-test eco-early-synth eco-mutants
+.PHONY: eco-equivalence eco-ihp eco-test eco-early-synth eco-early-synth-ihp eco-handoff eco-signoff eco-checks
+CI_TARGETS += eco-synth eco-equivalence eco-ihp eco-test eco-early-synth eco-early-synth-ihp eco-mutants
 
 eco-equivalence: eco-sources
 	$(ECO_MAKE) equivalence
@@ -556,15 +556,27 @@ eco-test: eco-sources
 eco-early-synth: eco-synth
 	signoff run signoff/$(TOP)_eco.toml --early $(ECO)/synth/$(TOP).v -j 8 --out $(ECO)/signoff/early_synth
 
+eco-early-synth-ihp: eco-ihp
+	signoff run signoff/$(TOP)_ihp_eco.toml --early $(ECO)/synth_ihp/$(TOP).v -j 8 --out $(ECO)/signoff/$(TOP)_ihp.early
+
 # Hand-off views, sign-off and project checks of the 1.1 level
 # Sign-off writes where the copy's checks look for the 1.0 report, so they compare against the 1.1 figures.
 SIGNOFF_ECO = signoff run signoff/$(TOP)_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO)/signoff/$(TOP)
+SIGNOFF_IHP_ECO = signoff run signoff/$(TOP)_ihp_eco.toml --only function,logic -j 8 --out $(ECO)/signoff/$(TOP)_ihp
 
 eco-handoff: eco-layout
 	$(ECO_MAKE) $(SRAM_LEFS) handoff
 
-eco-signoff: eco-synth eco-handoff
-	$(SIGNOFF_ECO)
+# The IHP reference's netlist checks read its netlist through an unplaced DEF, as at 1.0
+$(ECO)/synth_ihp/$(TOP).def: eco-ihp
+	$(ECO_MAKE) build/synth_ihp/$(TOP).def
+
+eco-signoff: eco-synth eco-handoff $(ECO)/synth_ihp/$(TOP).def
+	status=0; \
+	$(SIGNOFF_ECO) || status=1; \
+	$(SIGNOFF_IHP_ECO) || status=1; \
+	$(MAKE) eco-early-synth-ihp || status=1; \
+	exit $$status
 
 # Picture of the change's region for the run record, with the new cells and wires highlighted
 .PHONY: eco-picture

@@ -40,3 +40,16 @@ design["macros"] = ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_
 design["platform"] = "ihp-sg13g2"
 design["flow"] = {"config": None, "sdc": [f"constraints/{TOP}_ihp_func.sdc"]}
 write(f"designs/{TOP}_ihp.json", design)
+
+# Derive the release 1.1 descriptions, whose sources are the patched copy under build/eco/src
+ECO_SOURCES = "build/eco/src/"
+ECO_RUNS = ["+test=first_error"]
+for kit in ("", "_ihp"):
+    with open(f"designs/{TOP}{kit}.json") as handle:
+        design = json.load(handle)
+    design["files"] = [ECO_SOURCES + path for path in design["files"]]
+    design["bench"]["files"] = [ECO_SOURCES + path for path in design["bench"]["files"]]
+    design["bench"]["plusargs"] = design["bench"]["plusargs"] + ECO_RUNS
+    design["model"] = ECO_SOURCES + design["model"]
+    design["flow"]["sdc"] = [ECO_SOURCES + path for path in design["flow"]["sdc"]]
+    write(f"designs/{TOP}{kit}_eco.json", design)
