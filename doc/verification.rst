@@ -571,51 +571,35 @@ and 4.7 s for the probe bench.
 Release 1.1 results
 -------------------
 
-The 1.1 bench fails every run on the patched RTL. The ring stop
-(``ring_node``) decodes the core-side registers as 0x100 to 0x102 and
-excludes addr[1:0] = 3, and the RTL patch of release 1.1 leaves it as it is.
-The ring stop therefore answers every read of 0x103 in the frame's first pass
-with error = 1, and the core's FIRST_ERROR can never be read. Every run reads
-0x103 at its quiet points, so every run reports the miss ``read of 103
-answered with error 1, expected 0``. The runs stay in as listed misses until
-the ring stop decodes 0x103.
-
-To check the rest of the bench, the same runs were also made on a copy of
-the 1.1 RTL whose ring stop decodes 0x100 to 0x103. That copy is not part of
-the design.
+The first 1.1 RTL patch changed the ingress and the register bridge only. On
+it, the 1.1 bench failed every run with ``read of 103 answered with error 1,
+expected 0``, because the ring stop (``ring_node``) decoded the core-side
+registers as 0x100 to 0x102 and answered every read of 0x103 itself. The RTL
+patch now also drops that exclusion from the ring stop's decode, and the runs
+below are on the corrected patch. The first patch's results are kept in the
+run record *e01: FIRST_ERROR as an ECO on the 1.0 layout*.
 
 .. list-table:: Function checks of release 1.1
    :header-rows: 1
-   :widths: 30 50 20
+   :widths: 34 66
 
-   * - RTL and checks
+   * - Check
      - Result
-     - Folder
-   * - Patched RTL, design and bench
-     - Design passes. Bench 0 of 12 runs pass, each on reads of 0x103
-       answered with error 1.
-     - ``signoff_tb``
-   * - Patched RTL, bench, coverage and mutants
-     - Bench 0 of 12 runs pass. Coverage and mutants end in error, because
-       their runs fail with no mutant on, so neither gives a figure.
-     - ``signoff_tb_full``
-   * - Copy with 0x103 decoded in the ring stop, design, bench, coverage and
-       mutants
-     - Bench 12 of 12 runs pass, 5.9 s of simulation, round 33,614 cycles.
-       Lines 99.4 % (962 of 968), branches 99.3 % (453 of 456), the same with
-       the main bench alone. Mutants 29 of 30 over all modules and 19 of 20
-       in control logic, 29 and 16 with the main bench alone, with the same
-       two survivors as release 1.0.
-     - ``signoff_ringfix``
-   * - Both copies, each run of both benches in the four-state simulator
-     - Patched RTL 0 of 12 runs pass on the main bench. Copy 12 of 12 on
-       the main bench and 12 of 12 on the probe bench.
-     - ``work``
+   * - Bench, all 12 runs of the 1.1 description
+     - 12 of 12 pass, round 33,614 cycles (the 1.0 figure)
+   * - Coverage
+     - Lines 99.4 %, branches 99.3 %, the same with the main bench alone
+       (the 1.0 figures)
+   * - Mutants over all modules, in control logic
+     - 29 of 30 and 19 of 20, 29 and 16 with the main bench alone, with the
+       two survivors of release 1.0
+   * - Gate-level runs of the main bench
+     - 24 of 24 on the synthesized and the final netlist
+   * - Mutants of the change (``make eco-mutants``)
+     - 11 of 11 caught, each with its named miss
 
-The folders are under ``build``. The sign-off runs were
-``signoff run signoff/mitosis_cre_eco.toml --only design,bench -j 4`` and
-``--only bench,coverage,mutants -j 4``, and the same command on a copy of the
-configuration that names the changed copy of the RTL.
+The sign-off figures come from its whole run on the 1.1 level named in the
+README.
 
 Checks beside the testbench
 ===========================
@@ -785,9 +769,8 @@ must pass, and then runs it on a fresh copy of the RTL with each patch, which
 must end in ``BENCH FAIL`` with the named miss. A run that ends without a
 verdict counts as a failure of the check, not as a caught mutant.
 
-On the patched RTL the check stops at the unchanged runs, because they fail
-on the reads of 0x103 (section "Release 1.1 results"). On the copy whose ring
-stop decodes 0x103, all ten mutants were caught.
+All eleven mutants are caught. The eleventh keeps the 1.0 ring-stop decode,
+which the first 1.1 patch left in place.
 
 .. list-table::
    :header-rows: 1
@@ -826,3 +809,6 @@ stop decodes 0x103, all ten mutants were caught.
    * - Ingress sample index taken from the burst
      - ``first_error``
      - First capture
+   * - Ring stop keeps the 1.0 decode of 0x100 to 0x102
+     - ``first_error``
+     - Reads of 0x103 answered with error 1
