@@ -13,3 +13,17 @@ mitosis_cre,setup_slack_ns,1.05684
 mitosis_cre,synth_cells,38666
 mitosis_cre,timed_endpoints,28018
 mitosis_cre,wire_length_um,2.42745e+06
+mitosis_cre_eco,bench_round_cycles,33614
+mitosis_cre_eco,cell_area_um2,478508
+mitosis_cre_eco,core_area_um2,5.64346e+06
+mitosis_cre_eco,die_area_um2,5.76812e+06
+mitosis_cre_eco,excepted_endpoints,1722
+mitosis_cre_eco,exceptions,14
+mitosis_cre_eco,hold_slack_ns,0.127529
+mitosis_cre_eco,max_delays_ns,72.5
+mitosis_cre_eco,period_ns,12.5
+mitosis_cre_eco,power_mw,92.7242
+mitosis_cre_eco,setup_slack_ns,1.05684
+mitosis_cre_eco,synth_cells,38937
+mitosis_cre_eco,timed_endpoints,28098
+mitosis_cre_eco,wire_length_um,2.43647e+06
