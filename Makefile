@@ -448,7 +448,9 @@ ECO := $(BUILD)/eco
 ECO_SOURCES := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl tb constraints scripts flow tools tests designs signoff
-INPUTS_eco_sources = Makefile $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort)
+# The supply feed points are left out of the inputs, because their rule reads the 1.0 layout
+INPUTS_eco_sources = Makefile $(ECO_PATCHES) \
+	$(filter-out signoff/$(TOP)_power.toml,$(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort))
 COMMAND_eco_sources = cp -r Makefile $(ECO_COPIED) $(ECO_SOURCES)/
 
 .PHONY: eco-sources eco-synth
@@ -459,6 +461,7 @@ $(ECO_SOURCES)/patched: $(STAMPS)/eco_sources.sha256
 	mkdir -p $(ECO_SOURCES)
 	$(COMMAND_eco_sources)
 	ln -s .. $(ECO_SOURCES)/build
+	rm $(ECO_LAYOUT_STAGES:%=$(ECO_SOURCES)/flow/%.tcl)
 	for patch in $(ECO_PATCHES); do \
 	    echo "eco-sources: applying $$patch"; \
 	    patch -p1 -s -d $(ECO_SOURCES) < $$patch || exit 1; \
@@ -466,6 +469,9 @@ $(ECO_SOURCES)/patched: $(STAMPS)/eco_sources.sha256
 	touch $@
 
 # Run targets of the copy, with the 1.1 layout files taken as they are, never rebuilt from the netlist
+# The copy holds no layout stage script, so a rule that would rebuild the 1.0 flow over the 1.1 layout
+# stops at a missing input. make passes no -o to a make that a recipe starts, so each target gets its own.
+ECO_LAYOUT_STAGES := floorplan scan_insert scan_stitch pdn place cts groute route eco
 ECO_LAYOUT_FILES := final/$(TOP).odb final/$(TOP).def final/$(TOP).v final/$(TOP).gds place/$(TOP).odb groute/$(TOP).odb
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SOURCES) $(ECO_LAYOUT_FILES:%=-o build/%) \
 	SCAN_DIR=build/final SCAN_CHAINS=build/final/scan_chains.txt
@@ -584,8 +590,18 @@ eco-picture: eco-layout
 	PICTURE_DEF=$(ECO)/final/$(TOP).def PICTURE_PNG=doc/images/$(TOP)_eco_change.png \
 	    $(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit scripts/eco_picture.tcl
 
+# The project's checks of the 1.1 level: those of 1.0, then the scan flush and the IHP hand-off
+ECO_CHECKS = $(OWN_CHECKS) scan-shift-check scan-shift-check-case handoff-ihp
+
 eco-checks: eco-layout $(ECO)/place/$(TOP).odb
-	$(ECO_MAKE) $(SRAM_LEFS) own-checks
+	$(ECO_MAKE) $(SRAM_LEFS)
+	status=0; failed=""; \
+	for target in $(ECO_CHECKS); do \
+	    echo "eco-checks: make $$target"; \
+	    $(ECO_MAKE) $$target || { status=1; failed="$$failed $$target"; echo "eco-checks: $$target FAILED"; }; \
+	done; \
+	[ -z "$$failed" ] || echo "eco-checks: failed:$$failed"; \
+	exit $$status
 
 # Pictures of the README and the run records, from the final and global-route layouts
 doc-images: layout-pictures

@@ -909,14 +909,14 @@ Release 1.1 is built as a change to the signed-off 1.0 layout, so the 1.0
 floorplan, clock trees, scan chains and routing stay in place. The RTL change
 is kept as a patch on the 1.0 sources, and ``make`` builds the 1.1 level from a
 patched copy beside the 1.0 level. The layout change is a script on the 1.0
-final database. It adds 68 cells in free sites near the logic that they serve:
-26 beside the ingress registers that hold the chain indices and 42 beside the
-register bridge's access and answer registers. No 1.0 cell is moved, removed
+final database. It adds 69 cells in free sites near the logic that they serve:
+26 beside the ingress registers that hold the chain indices, 42 beside the
+register bridge's access and answer registers and one in the ring stop. No 1.0 cell is moved, removed
 or resized.
 
 The ring stop's decode of the core registers drops its addr[1:0] != 3 term,
 so reads of 0x100 to 0x103 go to the core. In the layout this is one input
-of one and3 moved onto another net. The register bridge's read path of 1.0
+of one and3 tied high. The register bridge's read path of 1.0
 is kept. A 1.0 read of 0x103 loaded 0
 into the answer register with error = 1, so the 1.1 fields are ORed into the
 answer register's inputs, and the error bit is cleared, under a decode of

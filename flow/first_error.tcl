@@ -302,8 +302,9 @@ proc loads_of {net pattern} {
 
 # Pass reads of 0x103 from the ring stop to the core
 # The ring stop's 1.0 decode of the core registers takes addr[8], addr[3:2] = 0 and addr[1:0] != 3 into one
-# and3. Its addr[1:0] input is moved onto its addr[3:2] input, which drops the term, so 0x100 to 0x103 reach
-# the core. No cell is added for it.
+# and3. Its addr[1:0] input is tied high, which drops the term, so 0x100 to 0x103 reach the core. A tie cell
+# is used rather than a second pin on the addr[3:2] net, because the block model's writer and the timer
+# disagreed by 29 ps on an and3 with two inputs on one net.
 set address_0 [port_copy "ring_in_addr\[0\]"]
 set address_1 [port_copy "ring_in_addr\[1\]"]
 set address_8 [port_copy "ring_in_addr\[8\]"]
@@ -329,17 +330,16 @@ if {[llength $decode] != 1} {
     error "first_error: [llength $decode] ring-stop and3 gates join addr\[8\] and addr\[1:0\] != 3, expected one"
 }
 set decode [lindex $decode 0]
-set kept_input ""
 foreach pin {A B C} {
-    set net [[$decode findITerm $pin] getNet]
-    if {$net eq $low_pair_net} {
+    if {[[$decode findITerm $pin] getNet] eq $low_pair_net} {
         set dropped_pin $pin
-    } elseif {$net ne $address_8} {
-        set kept_input $net
     }
 }
-reconnect [$decode getName] $dropped_pin $kept_input
-puts "first_error: [$decode getName]/$dropped_pin moved from [$low_pair_net getName] to [$kept_input getName]"
+set tie_high [new_net u_ring_node/first_error_core_decode]
+lassign [location [$decode getName]] x y
+add_cell sky130_fd_sc_hd__conb_1 u_ring_node/first_error_core_decode $x $y [list HI $tie_high]
+reconnect [$decode getName] $dropped_pin $tie_high
+puts "first_error: [$decode getName]/$dropped_pin moved from [$low_pair_net getName] to a tie cell"
 
 puts "first_error: [llength $added] cells added by the change"
 

@@ -30,6 +30,15 @@ the same 1.0 database, and shaped both the script and the nets figure:
   gave 68 cells added, none moved, removed or resized, and 259 nets rerouted:
   the router reroutes about one neighbour for each touched net.
 
+Two more runs of the stage followed the estimate. The first 1.1 bench showed
+that the ring stop still answered 0x103 itself (below), so the stage gained
+the ring-stop change, first as an and3 input moved onto a neighbouring net of
+the same gate. On that layout the block model's setup arcs of
+``ring_in_addr[2]`` and ``[3]`` read 28.7 ps above flat timing, over the
+model check's 20 ps, because the model's writer and the timer treat an and3
+with two inputs on one net differently. The input is now tied high by one
+conb_1 instead, and every arc is again within 20 ps.
+
 .. list-table:: Estimate and goals
    :header-rows: 1
    :widths: 22 18 60
@@ -40,12 +49,14 @@ the same 1.0 database, and shaped both the script and the nets figure:
    * - cells_added
      - 75
      - 68 cells by construction (26 in the ingress, 42 in the register
-       bridge) and up to 7 repair buffers, as trial 2 needed
+       bridge) and up to 7 repair buffers, as trial 2 needed. The ring-stop
+       change added one tie cell after the estimate.
    * - nets_rerouted
      - 250
-     - 127 nets whose pins change (68 new, 59 of 1.0, two of them in the
-       ring stop) and about as many neighbours that the router takes up
-       again
+     - 125 nets whose pins change (68 new, 57 of 1.0) and about as many
+       neighbours that the router takes up again. The ring-stop change
+       added two (the tie net and the and3's old input net) after the
+       estimate.
    * - cells_moved
      - 0
      - Every 1.0 cell is locked during legalization
@@ -78,11 +89,14 @@ The change
      - 32
      - Load term (4), bank gate enable (1), hold muxes (10), 0x103 read
        decode (5), read merge (11), error merge (1)
+   * - Ring stop
+     - 1
+     - Tie cell on the core-register decode
 
 The ring stop of 1.0 answered a read of 0x103 itself with error = 1, because
 its decode of the core registers excluded addr[1:0] = 3. That term enters one
-and3 of the ring stop, whose addr[1:0] input is moved onto its addr[3:2]
-input, so the ring stop passes 0x100 to 0x103 to the core with no new cell.
+and3 of the ring stop, whose addr[1:0] input is tied high by a new conb_1, so
+the ring stop passes 0x100 to 0x103 to the core.
 The bench of release 1.1 found this: every one of its runs failed on the first
 patch, which changed only the ingress and the register bridge.
 
