@@ -1,6 +1,86 @@
 =======================
-Mitosis-CRE release 1.0
+Mitosis-CRE release 1.1
 =======================
+
+Release 1.1 is release 1.0 of the Mitosis-CRE hard block for sky130
+(sky130_fd_sc_hd) with one register more, FIRST_ERROR at 0x103, built as an
+ECO on the signed-off 1.0 layout. The sources are commit bf1c760. The release
+run s13 rebuilt both levels from a clean checkout with
+``make signoff SIGNOFF_FLAGS=--release`` and ended with SIGNOFF PASS at both,
+with the release bars judged and nothing open. Every project check passed at
+both levels, and the 1.0 level's figures equal those of release 1.0.
+
+What changed
+============
+
+- FIRST_ERROR holds the chain index of the burst and the chain index that the
+  mismatching sample carried for the first chain error after a core reset or
+  ERR_CLEAR, with VALID in bit 31 (*Mitosis-CRE interface*, section "First
+  error", and the new rows of "Where requests meet"). VALID is CHAIN_ERROR
+  itself.
+- The ring stop passes reads of 0x103 to the core. In release 1.0 it answered
+  them itself with error = 1.
+- The RTL, the testbench and the 1.1 floorplan check are patches in ``eco/``
+  on the frozen 1.0 sources, and the bench has a new run, ``first_error``,
+  and checks every read of 0x103 in every run.
+- The hand-off SDC comes per mode and corner (ss and ff), with each output's
+  clock-path credit, so that hold at ff reads the sign-off's figure, and the
+  hand-off constraint check now also times hold at ff. The models are judged
+  with the top's 5 % derate on their clock-to-output arcs, which the
+  integration notes ask the top level to apply (*Mitosis-CRE integration
+  notes*, sections "Constraints" and "Block timing models"). This holds for
+  both levels.
+
+What the ECO cost
+=================
+
+.. list-table:: 1.1 level against the 1.0 layout (run s13)
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 level
+     - Goal
+   * - Cells added
+     - 69 (20 flops, 49 gates and one tie cell)
+     - at most 150, twice the estimate of 75
+   * - Cells moved, removed, resized
+     - 0, 0, 0
+     - 0 moved
+   * - Nets rerouted
+     - 261
+     - at most 500, twice the estimate of 250
+   * - Setup slack at ss, func and shift
+     - +1.057 ns and +2.399 ns
+     - 1.0: +1.057 ns and +2.403 ns
+   * - Hold slack at ff
+     - +0.126 ns
+     - 1.0: +0.124 ns
+   * - SRAM address pin slew at ss
+     - within 0.04 ns, the 1.0 pins unchanged
+     - 1.0: 0.0373 ns
+   * - Scan chains
+     - chains 6 and 7 of 825 flops, the others 814 and 815
+     - 1.0: 814 to 815
+   * - IHP reference
+     - no sky130 cell, +0.575 ns setup at slow_1p08V_125C after synthesis
+     - 1.0: +0.926 ns
+   * - Run time in run s13
+     - 26 s for the stage and its GDS stream
+     - 82 s for the 1.0 layout from synthesis to GDS
+
+The run record *e01: FIRST_ERROR as an ECO on the 1.0 layout* gives the
+estimate, the trials and the picture of the change.
+
+Open
+====
+
+The README's open list holds what is weaker than it looks. New with 1.1: the
+nets estimate rests on trial runs of the stage, the 1.1 scan chains are no
+longer balanced, and the bench cannot order an ERR_CLEAR and a mismatch that
+meet in one clk cycle from the ports.
+
+Release 1.0
+===========
 
 Release 1.0 is the Mitosis-CRE hard block for sky130 (sky130_fd_sc_hd) at
 commit 15b61ea, with the RTL of commit 677db82, and its IHP SG13G2 reference
@@ -8,23 +88,24 @@ netlist from the same RTL. The release run s09 rebuilt every stage from a
 clean checkout of that commit with ``make signoff SIGNOFF_FLAGS=--record``
 and ended with SIGNOFF PASS, and every project check passed.
 
-Contents
-========
+Contents of 1.0
+---------------
 
 ``make signoff`` writes the hand-off views into ``build/handoff``:
 
 - the GDS, the abstract (LEF) and the final netlist,
 - SPEF and a block timing model (Liberty) at ss_100C_1v60, tt_025C_1v80 and
   ff_n40C_1v95,
-- one self-contained SDC per mode (``func`` and ``shift``),
+- one self-contained SDC per mode (``func`` and ``shift``), which release
+  1.1 replaces with one per mode and corner,
 - the IHP reference netlist, its timing report at slow_1p08V_125C and the
   cycle-for-cycle comparison of the result streams of both netlists.
 
 The *Mitosis-CRE integration notes* say how each file was made and checked,
 and what a top level must provide.
 
-Signed off
-==========
+Signed off in 1.0
+-----------------
 
 .. list-table:: Release run s09
    :header-rows: 1
@@ -64,8 +145,8 @@ abstract, the hand-off constraints, the block models in the timing tool and
 in synthesis, and the IHP hand-off reports. Each of them also
 failed its bad case, as it must.
 
-Changes since run s04
-=====================
+Changes in 1.0 since run s04
+----------------------------
 
 - The final netlist is proved equal to the RTL among the project's checks
   (run r06).
@@ -79,12 +160,13 @@ Changes since run s04
   SPEF files, an abstract with full obstruction cover, the IHP files and a
   check for each view.
 
-Open
-====
+Open in 1.0
+-----------
 
-The README's open list holds what is weaker than it looks: the sign-off's
-rtl check leaves 1,117 arithmetic points to random simulation (the full
-proof is the project's own), the address pins meet their limit by 2.7 ps,
-two mutants survive with reasons, the hand-off SDC is resolved at ss only,
-the block keeps 8 lanes above the planned cell count, DRC ran without the
-density rules, and the IHP reference is never placed.
+At release 1.0 the sign-off's rtl check left 1,117 arithmetic points to
+random simulation (the full proof is the project's own), the address pins met
+their limit by 2.7 ps, two mutants survived with reasons, the hand-off SDC was
+resolved at ss only (mended in 1.1), the models' clock-to-output arcs carried
+no stated derate (mended in 1.1), the block kept 8 lanes above the planned
+cell count, DRC ran without the density rules, and the IHP reference was never
+placed.

@@ -7,7 +7,8 @@ are at ss_100C_1v60 and hold figures at ff_n40C_1v95, in ns, in the
 functional mode unless noted. Placement figures are estimates with ideal
 clocks. Every slack through an SRAM rests on its typical-only view and is an
 estimate. ``signoff.csv`` holds the figures of the last recorded sign-off
-(run s08, equal in run s09, the release run), against which the sign-off's record check
+(run s08 for the 1.0 level, equal in runs s09 and s13, and run s12 for the 1.1 level),
+against which the sign-off's record check
 compares later runs.
 
 .. list-table::
@@ -167,7 +168,55 @@ compares later runs.
      - 0
      - 0
      - 477,502 um2 cells, 46.50 % utilization
+   * - s10
+     - 677db82 / a83600d
+     - 1.0 layout, whole sign-off with --release, PASS
+     - +1.057
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 477,502 um2 cells, 46.50 % utilization
+   * - e01
+     - 1.1 patch / 62e5743 to bf1c760
+     - 1.1 ECO stage on the 1.0 database, six runs
+     - +0.888 (stage)
+     - 0
+     - +0.135 (stage)
+     - n/a
+     - 0 router
+     - 68 to 69 cells added
+   * - s11
+     - 1.1 patch / de9dad9
+     - 1.1 level, whole sign-off, FAIL on record only
+     - +1.057
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 68 cells added, 259 nets rerouted
+   * - s12
+     - 1.1 patch / a67aad3
+     - 1.1 level with ring stop, whole sign-off with --record, PASS
+     - +1.057
+     - 0
+     - +0.128
+     - 0
+     - 0
+     - 68 cells added, 245 nets rerouted
+   * - s13
+     - both levels / bf1c760
+     - release 1.1, make signoff --release, clean clone, PASS at both levels
+     - +1.057
+     - 0
+     - +0.124 (1.0), +0.126 (1.1)
+     - 0
+     - 0
+     - 69 cells added, 261 nets rerouted
 
 Each run has a record in this folder named after it (for example
 ``r01_trial_synthesis`` for run r01), and the stage reports of the
-signed-off layout are in ``s02_stage_reports``.
+signed-off layout are in ``s02_stage_reports``. The sign-off runs s11 and s12
+of the 1.1 level are recorded with the ECO in ``e01_first_error_eco``. The
+1.1 rows give the sign-off's figures, except the e01 row, whose slacks are the
+stage's own on the flow's extraction.

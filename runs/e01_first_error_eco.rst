@@ -147,3 +147,94 @@ Figures of the stage
    * - Run time
      - 
      - 16 s of stage time, about 2 minutes with stream
+
+Sign-off of the 1.1 level
+=========================
+
+Run s11 signed off the first 1.1 layout (without the ring-stop change) with
+``make eco-signoff``: 30 checks passed, and only the record check failed,
+because ``runs/signoff.csv`` had no 1.1 rows yet. Its frozen check gave 68
+cells added, none moved, removed or resized, and 259 nets rerouted.
+
+Run s12 signed off the layout with the ring-stop change (the and3 input
+moved onto its neighbour's net) with ``--record``: SIGNOFF PASS, 30 checks,
+68 cells added and 245 nets rerouted. Its figures are the 1.1 rows of
+``runs/signoff.csv``. The project's checks on that layout then found the
+model's 28.7 ps setup error described above, which the tie cell mended.
+
+::
+
+    SIGNOFF PASS mitosis_cre_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    figures: cells_added=68 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=245
+
+The release run s13 built the 1.1 level from a clean clone of bf1c760, with
+the tie cell, and signed it off with ``--release``: SIGNOFF PASS, 31 checks,
+the record check comparing all 16 figures with the rows of run s12.
+
+::
+
+    SIGNOFF PASS mitosis_cre_eco: 31 passed; not applicable: rebuilt, levels, faults
+    figures: cells_added=69 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=261
+
+.. list-table:: Sign-off figures before and after the change (run s13, both levels)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.0 level
+     - 1.1 level
+   * - Setup slack, func at ss
+     - +1.0568 ns
+     - +1.0568 ns
+   * - Setup slack, shift at ss
+     - +2.4026 ns
+     - +2.3993 ns
+   * - Hold slack at ff
+     - +0.1240 ns
+     - +0.1261 ns
+   * - Clock skew, port skew
+     - 0.215 ns, 0.116 ns
+     - 0.216 ns, 0.115 ns
+   * - Clock pin slew (typical corner)
+     - 127 ps
+     - 132 ps
+   * - Placed cells, cell area
+     - 45,618, 477,502 um2
+     - 45,687, 478,509 um2
+   * - Utilization
+     - 46.50 %
+     - 46.52 %
+   * - Wire length
+     - 2,427,447 um
+     - 2,436,585 um
+   * - Power in the workload (estimate)
+     - 92.69 mW
+     - 92.72 mW
+   * - Static IR drop (estimate)
+     - 0.247 % (4.44 mV)
+     - 0.247 % (4.44 mV)
+   * - Worst SRAM address slew, flow's extraction
+     - 0.0375 ns
+     - 0.0375 ns
+   * - Electrical check (slew, load, fanout)
+     - pass
+     - pass
+
+The 1.0 column equals run s09. The worst func setup slack is the same at both
+levels.
+
+Run time
+========
+
+In run s13 the 1.0 layout took 82 s from the synthesized netlist to its GDS
+(02:22:12 to 02:23:34), and the 1.1 change 26 s for the stage and its
+stream (19 s of stage time in ``first_error_summary.rpt``). The sign-off
+of each level took about 40 minutes, most of it DRC.
+
+Not checked
+===========
+
+The nets figure counts every net whose wires differ from the start, so it
+includes the neighbours that the router took up again, and the stage cannot
+hold those wires. No timing view of the new cells is typical-only, but every
+path through an SRAM stays an estimate, as at 1.0.
