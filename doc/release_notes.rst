@@ -41,7 +41,7 @@ What the ECO cost
      - 1.1 level
      - Goal
    * - Cells added
-     - 69 (20 flops, 49 gates and one tie cell)
+     - 69 (20 flops, 48 gates and one tie cell)
      - at most 150, twice the estimate of 75
    * - Cells moved, removed, resized
      - 0, 0, 0
