@@ -3,14 +3,14 @@
 # Pin the thread count, because the router's results depend on it
 LAYOUT_THREADS := 8
 LAYOUT_NETLIST ?= $(BUILD)/synth/$(TOP).v
-LAYOUT_SDC := constraints/$(TOP)_func.sdc
+LAYOUT_SDC := $(FUNC_SDC)
 LAYOUT_SHIFT_SDC := constraints/$(TOP)_shift.sdc
-LAYOUT_SETTINGS := flow/settings.tcl
+LAYOUT_SETTINGS := flow/settings.tcl $(LEVEL_SETTINGS)
 LAYOUT_LEF := $(BUILD)/lef
 LAYOUT_SPEF_SS ?=
 LAYOUT_SPEF_FF ?=
 LAYOUT_ENV = LAYOUT_BUILD=$(BUILD) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) \
-	LAYOUT_LEF=$(LAYOUT_LEF) LAYOUT_SPEF_SS=$(LAYOUT_SPEF_SS) LAYOUT_SPEF_FF=$(LAYOUT_SPEF_FF)
+	LAYOUT_LEF=$(LAYOUT_LEF) LAYOUT_SPEF_SS=$(LAYOUT_SPEF_SS) LAYOUT_SPEF_FF=$(LAYOUT_SPEF_FF) LAYOUT_LEVEL_SETTINGS=$(LEVEL_SETTINGS)
 LAYPNR = $(LAYOUT_ENV) laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 PICTURE = $(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
@@ -27,7 +27,7 @@ endef
 SRAM_CELLS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LEFS := $(SRAM_CELLS:%=$(LAYOUT_LEF)/%.lef)
 
-.PHONY: floorplan scan pdn place cts groute route final layout layout-check layout-check-case \
+.PHONY: floorplan scan pdn place cts groute route final layout layout-check layout-check-case floorplan-move-case \
 	layout-picture layout-pictures clock-report worst-paths
 
 floorplan: $(BUILD)/floorplan/$(TOP).odb
@@ -123,6 +123,20 @@ layout-check-case: $(SRAM_LEFS)
 	else \
 	    echo "layout-check-case: the check failed the bad layout, as it must"; \
 	fi
+
+# Floorplan check on the placed layout with the west south-row macro moved 50 um east, which must fail on the
+# south row's channels, because that row has under 1 um to spare
+FLOORPLAN_MOVE_CASE := $(BUILD)/check_case/south_macro_moved
+floorplan-move-case: $(BUILD)/place/$(TOP).odb $(SRAM_LEFS) tests/cases/floorplan_move_macro.py
+	@mkdir -p $(FLOORPLAN_MOVE_CASE)
+	python3 tests/cases/floorplan_move_macro.py $(BUILD)/place/$(TOP).def $(FLOORPLAN_MOVE_CASE)/$(TOP).def u_cap_mem0 50
+	@if CHECK_LAYOUT=$(FLOORPLAN_MOVE_CASE)/$(TOP).def $(LAYPNR) -log $(FLOORPLAN_MOVE_CASE)/check_floorplan.log \
+	    scripts/check_floorplan.tcl > /dev/null 2>&1; then \
+	    echo "floorplan-move-case: the check passed a moved south macro"; exit 1; \
+	fi
+	@grep 'FAIL  south row channels' $(FLOORPLAN_MOVE_CASE)/check_floorplan.log \
+	    || { echo "floorplan-move-case: the check failed, but not on the south row's channels"; exit 1; }
+	@echo "floorplan-move-case: the check failed the moved south macro, as it must"
 
 # Skew, insertion delay and clock pin slew of the final layout, each mode in its own session
 clock-report: $(BUILD)/final/$(TOP).odb

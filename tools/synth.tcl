@@ -1,7 +1,9 @@
 # Synthesis of mitosis_cre
 
-# Usage: gatesyn tools/synth.tcl sky130|ihp OUT_DIR
-lassign $argv kit out_dir
+# Usage: gatesyn tools/synth.tcl sky130|ihp OUT_DIR [FUNC_SDC [LEVEL_SCRIPT]]
+# FUNC_SDC names the level's functional constraints (the kit's 80 MHz file by default), and LEVEL_SCRIPT a Tcl
+# file of the level's synthesis settings, sourced just before mapping.
+lassign $argv kit out_dir level_sdc level_script
 set top mitosis_cre
 set pdk $::env(PDK_ROOT)
 file mkdir $out_dir
@@ -90,6 +92,10 @@ set_design_rules -same_polarity
 set_thread_count 4
 
 # Constrain with the functional mode
+if {$level_sdc ne ""} {
+    set sdc $level_sdc
+}
+puts "synth: constraints $sdc"
 read_sdc -read_dir /opt/signoff $sdc
 
 # Keep the instantiated clock gates, SRAM address drivers, reset bypass muxes and SRAMs as placed. A clock
@@ -102,8 +108,15 @@ foreach pattern $kept_cells {
     }
 }
 
+# The level's own settings
+set synth_options {}
+if {$level_script ne ""} {
+    puts "synth: level settings $level_script"
+    source $level_script
+}
+
 # Map to cells, keeping the inner stages for the equivalence checker
-synthesize -stages $out_dir/stages
+synthesize -stages $out_dir/stages {*}$synth_options
 
 # Write the netlist and its records
 write_netlist $out_dir/$top.v

@@ -1,7 +1,7 @@
 # Tool command lines
 
-# Synthesis: $(call synthesize,KIT,OUT_DIR)
-synthesize = gatesyn tools/synth.tcl $(1) $(2) 2>&1 | tee $(2)/synth.log
+# Synthesis: $(call synthesize,KIT,OUT_DIR[,FUNC_SDC[,LEVEL_SCRIPT]])
+synthesize = gatesyn tools/synth.tcl $(strip $(1) $(2) $(3) $(4)) 2>&1 | tee $(2)/synth.log
 
 # Equivalence: $(call equivalence,KIT,NETLIST,STAGES_DIR,WORK_DIR)
 equivalence = tools/equivalence_job.sh $(1) $(2) $(3) $(4) 2>&1 | tee $(4).log
@@ -27,7 +27,7 @@ signoff_early = signoff run $(1) --early $(2) -j 8 --out $(3)
 # for each corner. Every step runs in a session of its own, so that no other corner's view leaks into it.
 # The wires come from OpenROAD's extraction, because the router's own read setup 0.25 ns off the sign-off figure.
 HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_ENV = LAYOUT_BUILD=$(BUILD) HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR)
 HANDOFF_SESSION = $(HANDOFF_ENV) laypnr -threads 4 -no_splash -exit
 .PHONY: handoff liberty-synth liberty-synth-case
 handoff: $(BUILD)/final/mitosis_cre.gds
