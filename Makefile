@@ -8,6 +8,13 @@ MAKEFLAGS += --no-builtin-rules
 
 TOP := mitosis_cre
 
+# Level of the sky130 build: $(TOP) for releases 1.0 and 1.1, $(TOP)_100 for the 100 MHz grade. The level names
+# its functional constraints, which hold its period and port budgets, and its own synthesis and layout settings.
+LEVEL ?= $(TOP)
+FUNC_SDC := constraints/$(LEVEL)_func.sdc
+LEVEL_SYNTH := $(wildcard tools/synth_$(LEVEL).tcl)
+LEVEL_SETTINGS := $(wildcard flow/settings_$(LEVEL).tcl)
+
 # Kit and flow locations, where the environment does not give them
 export PDK_ROOT ?= /opt/pdk
 export PDK ?= sky130A
@@ -52,8 +59,8 @@ designs/$(TOP)_ihp.json: designs/$(TOP).json rtl/sky130.f rtl/ihp.f scripts/desi
 designs: designs/$(TOP)_ihp.json
 
 # Synthesis, sky130
-INPUTS_synth = rtl/sky130.f $(RTL_SKY130) $(CONSTRAINTS) tools/synth.tcl
-COMMAND_synth = $(call synthesize,sky130,$(BUILD)/synth)
+INPUTS_synth = rtl/sky130.f $(RTL_SKY130) $(CONSTRAINTS) tools/synth.tcl $(LEVEL_SYNTH)
+COMMAND_synth = $(call synthesize,sky130,$(BUILD)/synth,$(FUNC_SDC),$(LEVEL_SYNTH))
 
 synth: $(BUILD)/synth/$(TOP).v $(BUILD)/synth/$(TOP).sdc
 
@@ -63,9 +70,13 @@ $(BUILD)/synth/$(TOP).v: $(STAMPS)/synth.sha256
 	$(COMMAND_synth)
 	@cat $(@D)/cells.txt
 
-# Inline the sourced files, so that the copy beside the netlist stands alone
-$(BUILD)/synth/$(TOP).sdc: constraints/$(TOP)_func.sdc $(CONSTRAINTS) $(BUILD)/synth/$(TOP).v
-	awk '$$1 == "source" && $$2 ~ /^constraints\// { while ((getline line < $$2) > 0) print line; close($$2); next } { print }' $< > $@
+# Inline the sourced files at every depth, so that the copy beside the netlist stands alone
+$(BUILD)/synth/$(TOP).sdc: $(FUNC_SDC) $(CONSTRAINTS) $(BUILD)/synth/$(TOP).v
+	awk 'function inline(file,  line, word) { \
+	        while ((getline line < file) > 0) { split(line, word, " "); \
+	            if (word[1] == "source" && word[2] ~ /^constraints\//) inline(word[2]); else print line } \
+	        close(file) } \
+	    BEGIN { inline(ARGV[1]); exit }' $< > $@
 
 # Synthesis, IHP reference
 INPUTS_synth_ihp = rtl/ihp.f $(RTL_IHP) $(CONSTRAINTS) tools/synth.tcl
@@ -367,6 +378,34 @@ abstract-check-case: $(ABSTRACT_CASE)/$(TOP).lef scripts/abstract_check.py
 	@$(call expect_lines,$(ABSTRACT_CASE)/check_expected.txt,$(ABSTRACT_CASE)/abstract_check.log,abstract-check-case)
 	@echo "abstract-check-case: the check failed the bad abstract, as it must"
 
+# Hand-off abstract of a grade against the release it must replace, and a damaged copy that must fail
+.PHONY: abstract-compare abstract-compare-case
+ABSTRACT_REFERENCE ?=
+ABSTRACT_COMPARE_CASE := $(CHECKS)/abstract_compare_case
+abstract_compare = python3 scripts/abstract_compare.py --lef $(1) --reference $(2)
+
+# Give the reference on the command line, for example ABSTRACT_REFERENCE=build/eco/handoff/mitosis_cre.lef
+abstract-compare: scripts/abstract_compare.py
+	@[ -n "$(ABSTRACT_REFERENCE)" ] || { echo "abstract-compare: FAIL, ABSTRACT_REFERENCE names no reference abstract"; exit 1; }
+	@[ -f "$(ABSTRACT_REFERENCE)" ] || { echo "abstract-compare: FAIL, no reference abstract at $(ABSTRACT_REFERENCE)"; exit 1; }
+	@mkdir -p $(CHECKS)/abstract_compare
+	$(call abstract_compare,$(BUILD)/handoff/$(TOP).lef,$(ABSTRACT_REFERENCE)) --report $(CHECKS)/abstract_compare/abstract_compare.rpt
+
+$(ABSTRACT_COMPARE_CASE)/$(TOP).lef: $(BUILD)/handoff/$(TOP).lef tests/cases/abstract_pin_moved.py
+	@mkdir -p $(@D)
+	python3 tests/cases/abstract_pin_moved.py $< $(@D)
+
+# The damaged copy must end in a difference, not a read error, with its two faults and no other
+abstract-compare-case: $(ABSTRACT_COMPARE_CASE)/$(TOP).lef scripts/abstract_compare.py
+	@status=0; $(call abstract_compare,$<,$(BUILD)/handoff/$(TOP).lef) > $(ABSTRACT_COMPARE_CASE)/abstract_compare.log 2>&1 \
+	    || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	    echo "abstract-compare-case: the check ended with status $$status on a bad abstract, not 1"; exit 1; \
+	fi
+	@grep 'FAIL' $(ABSTRACT_COMPARE_CASE)/abstract_compare.log
+	@$(call expect_lines,$(ABSTRACT_COMPARE_CASE)/compare_expected.txt,$(ABSTRACT_COMPARE_CASE)/abstract_compare.log,abstract-compare-case)
+	@echo "abstract-compare-case: the check failed the bad abstract, as it must"
+
 # IHP reference views beside the hand-off: netlist, timing at slow_1p08V_125C and the result streams
 STREAMS_REPORT := $(CHECKS)/streams.rpt
 IHP_TIMING_REPORT := $(BUILD)/synth_ihp/timing_slow.rpt
@@ -424,7 +463,7 @@ own-checks: $(BUILD)/final/$(TOP).v
 	$(MAKE) handoff-ihp
 
 # Every level from the sources: layout, views, sign-off of both kits, then the project's checks
-# The 1.0 level first, as released, then the 1.1 level on its database
+# The 1.0 level first, as released, then the 1.1 level on its database, then the 100 MHz grade
 signoff: designs final handoff signoff/$(TOP)_power.toml $(BUILD)/synth_ihp/$(TOP).def
 	status=0; \
 	$(SIGNOFF_FULL) || status=1; \
@@ -433,6 +472,8 @@ signoff: designs final handoff signoff/$(TOP)_power.toml $(BUILD)/synth_ihp/$(TO
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	$(MAKE) g100-signoff || status=1; \
+	$(MAKE) g100-checks || status=1; \
 	exit $$status
 
 ci:
@@ -601,6 +642,99 @@ eco-checks: eco-layout $(ECO)/place/$(TOP).odb
 	    $(ECO_MAKE) $$target || { status=1; failed="$$failed $$target"; echo "eco-checks: $$target FAILED"; }; \
 	done; \
 	[ -z "$$failed" ] || echo "eco-checks: failed:$$failed"; \
+	exit $$status
+
+# The 100 MHz grade: the 1.1 sources implemented anew from synthesis at 10 ns
+# The RTL and bench patches of 1.1 apply to a copy of the sources whose build folder is a link to $(G100). Each
+# rule of the copy then runs at the grade's level, with its constraints and settings, from synthesis to GDS. The
+# grade's IHP reference is the 1.1 IHP netlist, linked in and never rebuilt in the copy.
+G100 := $(BUILD)/g100
+G100_LEVEL := $(TOP)_100
+G100_SOURCES := $(G100)/src
+G100_PATCHES := eco/first_error_rtl.patch eco/first_error_tb.patch
+INPUTS_g100_sources = Makefile $(G100_PATCHES) \
+	$(filter-out signoff/$(TOP)_power.toml,$(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort))
+COMMAND_g100_sources = cp -r Makefile $(ECO_COPIED) $(G100_SOURCES)/
+
+.PHONY: g100-sources g100-synth g100-equivalence g100-place g100-layout-check g100-early-synth g100-early-place \
+	g100-equivalence-place g100-layout g100-handoff g100-signoff g100-checks g100-floorplan-case g100-abstract-compare
+g100-sources: $(G100_SOURCES)/patched
+
+$(G100_SOURCES)/patched: $(STAMPS)/g100_sources.sha256
+	rm -rf $(G100_SOURCES)
+	mkdir -p $(G100_SOURCES)
+	$(COMMAND_g100_sources)
+	ln -s .. $(G100_SOURCES)/build
+	for patch in $(G100_PATCHES); do \
+	    echo "g100-sources: applying $$patch"; \
+	    patch -p1 -s -d $(G100_SOURCES) < $$patch || exit 1; \
+	done
+	touch $@
+
+# The 1.1 IHP reference, linked into the grade's build folder
+$(G100)/synth_ihp/$(TOP).v: eco-ihp
+	mkdir -p $(G100)
+	ln -sfn ../eco/synth_ihp $(G100)/synth_ihp
+
+G100_MAKE = $(MAKE) --no-print-directory -C $(G100_SOURCES) LEVEL=$(G100_LEVEL) -o build/synth_ihp/$(TOP).v \
+	SCAN_DIR=build/final
+
+g100-synth: g100-sources
+	$(G100_MAKE) synth
+
+g100-equivalence: g100-synth
+	$(G100_MAKE) equivalence
+
+g100-place: g100-synth
+	$(G100_MAKE) place
+
+g100-layout-check: g100-place
+	$(G100_MAKE) layout-check
+
+g100-equivalence-place: g100-place
+	$(G100_MAKE) equivalence-place
+
+g100-early-synth: g100-synth
+	signoff run signoff/$(G100_LEVEL).toml --early $(G100)/synth/$(TOP).v -j 8 --out $(G100)/signoff_early/synth
+
+g100-early-place: g100-place
+	$(G100_MAKE) build/place/$(TOP).def
+	signoff run signoff/$(G100_LEVEL).toml --early $(G100)/place/$(TOP).def -j 8 --out $(G100)/signoff_early/place
+
+g100-layout: g100-sources
+	$(G100_MAKE) layout
+
+g100-handoff: g100-layout
+	$(G100_MAKE) handoff
+
+CI_TARGETS += g100-synth g100-equivalence g100-early-synth g100-place g100-layout-check g100-floorplan-case \
+	g100-early-place g100-equivalence-place
+
+# Sign-off of the grade writes where the copy's checks look for the sign-off report
+SIGNOFF_G100 = signoff run signoff/$(G100_LEVEL).toml -j 8 $(SIGNOFF_FLAGS) --out $(G100)/signoff/$(TOP)
+
+g100-signoff: g100-synth g100-handoff
+	$(SIGNOFF_G100)
+
+# The grade's abstract against the 1.1 abstract, so that a top can swap one for the other
+g100-abstract-compare: g100-handoff eco-handoff
+	$(G100_MAKE) abstract-compare abstract-compare-case ABSTRACT_REFERENCE=build/../eco/handoff/$(TOP).lef
+
+# The grade's floorplan check on a copy of its placed layout with one south-row macro moved, which must fail
+g100-floorplan-case: g100-place
+	$(G100_MAKE) floorplan-move-case
+
+# The project's checks of the grade: those of 1.0, the scan flush, the IHP hand-off and the abstract comparison
+G100_CHECKS = $(OWN_CHECKS) scan-shift-check scan-shift-check-case handoff-ihp floorplan-move-case
+
+g100-checks: g100-handoff $(G100)/synth_ihp/$(TOP).v
+	status=0; failed=""; \
+	for target in $(G100_CHECKS); do \
+	    echo "g100-checks: make $$target"; \
+	    $(G100_MAKE) $$target || { status=1; failed="$$failed $$target"; echo "g100-checks: $$target FAILED"; }; \
+	done; \
+	$(MAKE) g100-abstract-compare || { status=1; failed="$$failed g100-abstract-compare"; }; \
+	[ -z "$$failed" ] || echo "g100-checks: failed:$$failed"; \
 	exit $$status
 
 # Pictures of the README and the run records, from the final and global-route layouts

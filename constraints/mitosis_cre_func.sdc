@@ -1,28 +1,9 @@
-# Mitosis-CRE functional mode, sky130
+# Mitosis-CRE functional mode, sky130, releases 1.0 and 1.1 (80 MHz)
 
+# The level's period and port budgets, set here and nowhere else
 set core_period 12.5
+set capture_budget 8.1
+set result_budget 5.6
 set port_driver sky130_fd_sc_hd__buf_4
 
-source constraints/core_clock.sdc
-source constraints/ring_clock.sdc
-
-# Hold scan shift off, since the tester drives it only in shift mode
-set_case_analysis 0 [get_ports scan_en]
-
-# Hold the reset bypass off, so resets pass through their reset_sync
-set_case_analysis 0 [get_ports scan_mode]
-
-source constraints/environment.sdc
-source constraints/sram_views.sdc
-
-# Measure port budgets from the mean clock arrival at the registers
-source /opt/signoff/sdc.tcl
-set core_arrival [at_mean_arrival clk]
-set ring_arrival [at_mean_arrival ring_clk]
-
-source constraints/capture_port.sdc
-source constraints/result_port.sdc
-source constraints/ring_port.sdc
-source constraints/scan_ports.sdc
-source constraints/resets.sdc
-source constraints/clock_crossings.sdc
+source constraints/functional_mode.sdc

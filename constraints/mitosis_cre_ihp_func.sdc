@@ -1,6 +1,8 @@
 # Mitosis-CRE functional mode, IHP reference
 
 set core_period 12.5
+set capture_budget 8.1
+set result_budget 5.6
 set port_driver sg13g2_buf_4
 
 source constraints/core_clock.sdc

@@ -20,6 +20,33 @@ set_placement_padding -masters $tie_padding_masters -left 1 -right 1
 clock_tree_synthesis -buf_list $clock_buffers -no_inverters -max_skew $max_skew
 report_cts -out_file $out/cts.rpt
 
+# Clock the capture registers late, where the level asks for it
+# The tree builder ignores latency set on pins, so each leaf that feeds capture registers gets one more buffer
+# in front of them alone. Their clock then comes after the mean arrival, which the capture port's budget counts
+# from, and the data that they pass on has room for it.
+if {$capture_clock_buffer ne ""} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set leaves [dict create]
+    foreach pin [get_pins -of_objects [get_cells $capture_registers] -filter "name == CLK"] {
+        dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    dict for {leaf pins} $leaves {
+        set xs {}
+        set ys {}
+        foreach pin $pins {
+            lassign [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set location [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}] \
+            [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]]
+        insert_buffer -buffer_cell $capture_clock_buffer -load_pins $pins -location $location \
+            -buffer_name capture_clock -net_name capture_clock
+        puts "cts: [llength $pins] capture registers on $leaf clocked through one $capture_clock_buffer"
+    }
+}
+
 # Take port budgets from the built tree
 set ::clock_tree_built 1
 read_modes {ss ff}

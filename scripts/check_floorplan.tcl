@@ -101,6 +101,49 @@ set gap_ux [[[dict get $macros [lindex $south_row_east 0]] getBBox] xMin]
 set gap [expr {($gap_ux - $gap_lx) / $dbu}]
 result [expr {$gap >= $min_pin_gap}] [format "south pin gap %.2f um (at least %d)" $gap $min_pin_gap]
 
+# Channels of each row: to the core edges, and between macros but for the pin gap
+# The south row has under 1 um to spare, so a moved south macro cuts one of these or the gap. The floorplan
+# snaps each macro down to the site grid, which may take up to one site from a channel.
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / $dbu}]
+set pin_gap_pair [list [lindex $south_row_west end] [lindex $south_row_east 0]]
+foreach row {north south} wrappers [list $north_row [concat $south_row_west $south_row_east]] {
+    set present [lmap wrapper $wrappers {expr {[dict exists $macros $wrapper] ? $wrapper : [continue]}}]
+    if {[llength $present] != [llength $wrappers]} {
+        result 0 "$row row channels: [expr {[llength $wrappers] - [llength $present]}] macros missing"
+        continue
+    }
+    set boxes [lmap wrapper $wrappers {[dict get $macros $wrapper] getBBox}]
+    set widths [list [expr {([[lindex $boxes 0] xMin] - [$core xMin]) / $dbu}]]
+    set short 0
+    if {[lindex $widths 0] < $edge_channel - $site_width} {
+        incr short
+    }
+    for {set index 1} {$index < [llength $boxes]} {incr index} {
+        set width [expr {([[lindex $boxes $index] xMin] - [[lindex $boxes [expr {$index - 1}]] xMax]) / $dbu}]
+        lappend widths $width
+        set pair [lrange $wrappers [expr {$index - 1}] $index]
+        if {$pair ne $pin_gap_pair && $width < $macro_spacing - $site_width} {
+            incr short
+        }
+    }
+    set east [expr {([$core xMax] - [[lindex $boxes end] xMax]) / $dbu}]
+    lappend widths $east
+    if {$east < $edge_channel - $site_width} {
+        incr short
+    }
+    if {$row eq "north"} {
+        set edge [expr {([$core yMax] - [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]) / $dbu}]
+    } else {
+        set edge [expr {([tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - [$core yMin]) / $dbu}]
+    }
+    if {$edge < $edge_channel - $site_width} {
+        incr short
+    }
+    result [expr {$short == 0}] [format "%s row channels %s um west to east, %.2f um to the %s core edge (edges %d, between macros %d, less a %.2f um site)" \
+        $row [join [lmap width $widths {format %.2f $width}] " "] $edge [expr {$row eq "north" ? "top" : "bottom"}] \
+        $edge_channel $macro_spacing $site_width]
+}
+
 # Standard cells in macro halos
 set halo [expr {round($macro_halo * $dbu)}]
 set keepouts {}

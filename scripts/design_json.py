@@ -53,3 +53,18 @@ for kit in ("", "_ihp"):
     design["model"] = ECO_SOURCES + design["model"]
     design["flow"]["sdc"] = [ECO_SOURCES + path for path in design["flow"]["sdc"]]
     write(f"designs/{TOP}{kit}_eco.json", design)
+
+# Derive the 100 MHz grade from the 1.1 description, with its sources in the grade's own patched copy
+GRADE_SOURCES = "build/g100/src/"
+with open(f"designs/{TOP}_eco.json") as handle:
+    design = json.load(handle)
+for key in ("files",):
+    design[key] = [path.replace(ECO_SOURCES, GRADE_SOURCES) for path in design[key]]
+design["bench"]["files"] = [path.replace(ECO_SOURCES, GRADE_SOURCES) for path in design["bench"]["files"]]
+design["model"] = design["model"].replace(ECO_SOURCES, GRADE_SOURCES)
+design["flow"]["sdc"] = ["constraints/mitosis_cre_100_func.sdc"]
+for clock in design["clocks"]:
+    if clock["port"] == "clk":
+        clock["period_ns"] = 10.0
+        clock["target_ns"] = 10.0
+write(f"designs/{TOP}_100.json", design)

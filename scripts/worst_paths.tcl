@@ -6,7 +6,7 @@ set corner [setting_from_env PATHS_CORNER ss]
 set layout [setting_from_env PATHS_LAYOUT $build_dir/final/$design.odb]
 set out [file dirname $layout]
 set spef [setting_from_env PATHS_SPEF $out/$corner.spef]
-set path_count 5
+set path_count [setting_from_env PATHS_COUNT 5]
 
 # Setup at the slow corner, hold at the fast one
 set checks [dict create ss {setup max} ff {hold min}]
@@ -71,6 +71,58 @@ proc path_cells {path_end} {
     return [list [llength $cells] $buffers [lsort -unique $rams]]
 }
 
+# Give a path's clock share: the launch clock's latency at the launch register (or at the port's reference
+# register) less the capture register's, less the reconvergence credit, read from the expanded report of the
+# worst path to the endpoint. A positive share is time that the clock tree takes from the path; a negative one
+# is time that it gives. For hold the signs turn round.
+proc clock_share {delay endpoint} {
+    with_output_to_variable text [list report_checks -path_delay $delay -to $endpoint -format full_clock_expanded -digits 4]
+    set rows {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[\^v]?\s*(.*?)\s*$} $line -> step time description]} {
+            lappend rows [list $time $description]
+        }
+    }
+    set edges [lsearch -all -regexp -index 1 $rows {^clock \S+ \((rise|fall) edge\)$}]
+    set arrival_end [lindex $edges 1]
+    set uncertainty [lsearch -index 1 $rows {clock uncertainty}]
+    set credit_at [lsearch -index 1 $rows {clock reconvergence pessimism}]
+    # A delay limit that ignores clock latency (resets, crossings) has no clock share
+    if {[regexp -line {^\s*-?[0-9.]+\s+-?[0-9.]+\s+max_delay} $text] || [regexp -line {min_delay} $text]} {
+        return "-"
+    }
+    if {[llength $edges] < 2 || $uncertainty < 1} {
+        puts "worst_paths: no launch and capture clock in the report to [get_full_name $endpoint]"
+        exit 1
+    }
+    # Launch: the row before the port's external delay, or the clock pin of the register whose output follows
+    set launch_at -1
+    for {set i [lindex $edges 0]} {$i < $arrival_end} {incr i} {
+        set description [lindex $rows $i 1]
+        set next [lindex $rows [expr {$i + 1}] 1]
+        if {$next eq "input external delay"} {
+            set launch_at $i
+            break
+        }
+        if {[regexp {^(\S+)/\S+ \(} $description -> cell] && [regexp {^(\S+)/\S+ \(} $next -> next_cell]
+            && $cell eq $next_cell} {
+            set launch_at $i
+            break
+        }
+    }
+    if {$launch_at < 0} {
+        puts "worst_paths: no launch clock pin in the report to [get_full_name $endpoint]"
+        exit 1
+    }
+    set launch [expr {[lindex $rows $launch_at 0] - [lindex $rows [lindex $edges 0] 0]}]
+    set capture [expr {[lindex $rows [expr {$uncertainty - 1}] 0] - [lindex $rows [lindex $edges 1] 0]}]
+    set credit [expr {$credit_at < 0 ? 0.0 : abs([lindex $rows $credit_at 0] - [lindex $rows [expr {$credit_at - 1}] 0])}]
+    if {$delay eq "max"} {
+        return [format %.3f [expr {$launch - $capture - $credit}]]
+    }
+    return [format %.3f [expr {$capture - $launch - $credit}]]
+}
+
 # Take the worst path of each endpoint, over every path group
 set ends {}
 foreach path_end [find_timing_paths -path_delay $delay -group_path_count $path_count -endpoint_path_count 1] {
@@ -92,7 +144,8 @@ foreach entry [lsort -real -index 0 $ends] {
     lappend seen [get_full_name $endpoint]
     lassign [path_cells $path_end] depth buffers rams
     set through [expr {[llength $rams] > 0 ? "yes, estimate ([join $rams {, }])" : "no"}]
-    lappend rows [list [get_full_name [get_property $path_end startpoint]] $endpoint $slack $depth $buffers $through]
+    lappend rows [list [get_full_name [get_property $path_end startpoint]] $endpoint $slack $depth $buffers $through \
+        [clock_share $delay $endpoint]]
     if {[llength $rows] == $path_count} {
         break
     }
@@ -103,16 +156,56 @@ if {[llength $rows] < $path_count} {
     exit 1
 }
 
+# Count the failing endpoints of the mode and the worst slack of each unit, by the first two levels of the
+# endpoint's name (a lane of the correlator, a unit, a port)
+set failing [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
+set units [dict create]
+foreach path_end $failing {
+    set name [get_full_name [get_property $path_end endpoint]]
+    set parts [split [regsub {/[^/]*$} $name {}] {./}]
+    set unit [join [lrange $parts 0 [expr {[string match u_correlator* $name] ? 1 : 0}]] .]
+    set slack [get_property $path_end slack]
+    if {![dict exists $units $unit] || $slack < [lindex [dict get $units $unit] 0]} {
+        dict set units $unit [list $slack [expr {[dict exists $units $unit] ? [lindex [dict get $units $unit] 1] + 1 : 1}]]
+    } else {
+        dict set units $unit [list [lindex [dict get $units $unit] 0] [expr {[lindex [dict get $units $unit] 1] + 1}]]
+    }
+}
+
+# The share of on-chip variation in each row: the slack again with the global derates at 1.0 (the SRAMs' own
+# derate for their typical-only view stays, being a model margin, not variation)
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -late 1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late 1.0 -net_delay
+set shares {}
+foreach row $rows {
+    set path_end [lindex [find_timing_paths -path_delay $delay -to [lindex $row 1]] 0]
+    lappend shares [expr {[get_property $path_end slack] - [lindex $row 2]}]
+}
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
 # Write the table, then each path in full
 set channel [open $report w]
 puts $channel "# $check paths, $mode mode, $corner, [file tail $layout] with [file tail $spef]"
-puts $channel [format "%-3s %-52s %-56s %9s %5s %7s  %s" # startpoint endpoint slack_ns depth buf_inv through_sram]
+puts $channel "# [llength $failing] failing endpoints; worst slack and count of failing endpoints by unit:"
+foreach entry [lsort -real -index 1 [lmap {unit figures} $units {list $unit [lindex $figures 0] [lindex $figures 1]}]] {
+    puts $channel [format "#   %-40s %9.3f %6d" {*}$entry]
+    puts [format "worst_paths: failing %-40s %9.3f %6d" {*}$entry]
+}
+puts $channel "# clock_ns: launch clock latency less capture's, less the reconvergence credit (turned round for hold; - under a delay limit that ignores latency); ocv_ns: slack"
+puts $channel "# lost to the 5 % derates on cells and wires"
+puts $channel [format "%-3s %-52s %-56s %9s %5s %7s %8s %7s  %s" # startpoint endpoint slack_ns depth buf_inv clock_ns \
+    ocv_ns through_sram]
 set index 0
-foreach row $rows {
+foreach row $rows share $shares {
     incr index
-    lassign $row start endpoint slack depth buffers through
-    set line [format "%-3d %-52s %-56s %9.3f %5d %7d  %s" $index $start [get_full_name $endpoint] $slack $depth \
-        $buffers $through]
+    lassign $row start endpoint slack depth buffers through clock
+    set line [format "%-3d %-52s %-56s %9.3f %5d %7d %8s %7.3f  %s" $index $start [get_full_name $endpoint] $slack \
+        $depth $buffers $clock $share $through]
     puts $channel $line
     puts "worst_paths: $line"
 }
