@@ -21,10 +21,10 @@ clock_tree_synthesis -buf_list $clock_buffers -no_inverters -max_skew $max_skew
 report_cts -out_file $out/cts.rpt
 
 # Clock the capture registers late, where the level asks for it
-# The tree builder ignores latency set on pins, so each leaf that feeds capture registers gets one more buffer
-# in front of them alone. Their clock then comes after the mean arrival, which the capture port's budget counts
-# from, and the data that they pass on has room for it.
-if {$capture_clock_buffer ne ""} {
+# The tree builder ignores latency set on pins, so each leaf that feeds capture registers gets a short chain of
+# buffers in front of them alone, the first cell named driving the registers. Their clock then comes after the
+# mean arrival, which the capture port's budget counts from, and the data that they pass on has room for it.
+if {[llength $capture_clock_buffers] > 0} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set leaves [dict create]
@@ -41,10 +41,21 @@ if {$capture_clock_buffer ne ""} {
         }
         set location [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}] \
             [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]]
-        insert_buffer -buffer_cell $capture_clock_buffer -load_pins $pins -location $location \
-            -buffer_name capture_clock -net_name capture_clock
-        puts "cts: [llength $pins] capture registers on $leaf clocked through one $capture_clock_buffer"
+        set loads $pins
+        foreach cell $capture_clock_buffers {
+            set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+                -buffer_name capture_clock -net_name capture_clock]
+            set loads [get_pins [get_full_name $buffer]/A]
+        }
+        puts "cts: [llength $pins] capture registers on $leaf clocked through $capture_clock_buffers"
     }
+
+    # Keep hold buffers off the capture registers' data pins
+    # Their inputs' hold at ff grows with the later clock. A delay cell on a D net sits on the cap_valid enable
+    # path as well, so hold is left to the cap_data side of each multiplexer.
+    set data_nets [get_nets -of_objects [get_pins -of_objects [get_cells $capture_registers] -filter "name == D"]]
+    set_dont_touch $data_nets
+    puts "cts: [llength $data_nets] capture data nets kept from repair"
 }
 
 # Take port budgets from the built tree

@@ -123,9 +123,9 @@ set first_stage_pattern *stage1_reg*
 # Clock tree
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
-# Capture registers of the west port, and the buffer that clocks them after the tree's mean (none at 80 MHz)
+# Capture registers of the west port, and the buffers that clock them after the tree's mean (none at 80 MHz)
 set capture_registers {u_ingress.in_data* u_ingress.in_valid*}
-set capture_clock_buffer ""
+set capture_clock_buffers {}
 set sram_clock_window 0.3
 set max_skew 0.25
 set setup_margin 0.05

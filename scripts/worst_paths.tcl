@@ -125,7 +125,20 @@ proc clock_share {delay endpoint} {
 
 # Take the worst path of each endpoint, over every path group
 set ends {}
-foreach path_end [find_timing_paths -path_delay $delay -group_path_count $path_count -endpoint_path_count 1] {
+# With PATHS_PORTS, take the worst path of each port that it names (cap_* for the capture port) in place of the
+# worst endpoints
+set ports [setting_from_env PATHS_PORTS ""]
+if {$ports eq ""} {
+    set found [find_timing_paths -path_delay $delay -group_path_count $path_count -endpoint_path_count 1]
+} else {
+    set found {}
+    foreach port [get_ports $ports] {
+        set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+        lappend found {*}[find_timing_paths -path_delay $delay $side $port -group_path_count 1 -endpoint_path_count 1]
+    }
+    set path_count [llength $found]
+}
+foreach path_end $found {
     lappend ends [list [get_property $path_end slack] $path_end]
 }
 if {[llength $ends] == 0} {
@@ -138,7 +151,7 @@ set seen {}
 foreach entry [lsort -real -index 0 $ends] {
     lassign $entry slack path_end
     set endpoint [get_property $path_end endpoint]
-    if {[get_full_name $endpoint] in $seen} {
+    if {$ports eq "" && [get_full_name $endpoint] in $seen} {
         continue
     }
     lappend seen [get_full_name $endpoint]
@@ -180,7 +193,9 @@ set_timing_derate -early 1.0 -net_delay
 set_timing_derate -late 1.0 -net_delay
 set shares {}
 foreach row $rows {
-    set path_end [lindex [find_timing_paths -path_delay $delay -to [lindex $row 1]] 0]
+    set start [lindex $row 0]
+    set from [expr {[llength [get_ports -quiet $start]] ? [list -from [get_ports $start]] : [list -through [get_pins $start]]}]
+    set path_end [lindex [find_timing_paths -path_delay $delay {*}$from -to [lindex $row 1]] 0]
     lappend shares [expr {[get_property $path_end slack] - [lindex $row 2]}]
 }
 set_timing_derate -early 0.95 -cell_delay
