@@ -50,12 +50,6 @@ if {[llength $capture_clock_buffers] > 0} {
         puts "cts: [llength $pins] capture registers on $leaf clocked through $capture_clock_buffers"
     }
 
-    # Keep hold buffers off the capture registers' data pins
-    # Their inputs' hold at ff grows with the later clock. A delay cell on a D net sits on the cap_valid enable
-    # path as well, so hold is left to the cap_data side of each multiplexer.
-    set data_nets [get_nets -of_objects [get_pins -of_objects [get_cells $capture_registers] -filter "name == D"]]
-    set_dont_touch $data_nets
-    puts "cts: [llength $data_nets] capture data nets kept from repair"
 }
 
 # Take port budgets from the built tree
