@@ -7,10 +7,11 @@ work, by readers who took no part in it. Each fault was shown with a concrete
 failing case. Findings DR1 to DR9 come from that review. R1 to R4 come from a
 second review of the refined engine control, framing and register behaviour.
 Each fix is now part of the *Mitosis-CRE specification* and the
-*Mitosis-CRE interface*. Later work added checks, changed the flow and wrote
-the hand-off views, and none of it changed the architecture, so the table
-has no rows after R4. The testbench runs are named by their ``test=``
-argument, and the flow items by the check that shows them.
+*Mitosis-CRE interface*. Later work on releases 1.0 and 1.1 added checks,
+changed the flow and wrote the hand-off views, and none of it changed the
+architecture, so the table has no rows after R4. The findings on the plan of
+the 100 MHz grade are in section Release 1.2. The testbench runs are named by
+their ``test=`` argument, and the flow items by the check that shows them.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +152,58 @@ argument, and the flow items by the check that shows them.
      - The ring refuses a write to these fields while CTRL.ENABLE is 1, with
        error = 1. The core copies them only under its synchronized ENABLE.
      - test=errors
+
+
+Release 1.2
+===========
+
+Findings G1 to G3 concern the plan of the 100 MHz grade, before its first
+layout. Each is shown with a failing case, and each fix is part of the
+*Mitosis-CRE specification* (sections Timing budgets, Clocking and Floorplan)
+and the *Mitosis-CRE integration notes*. Run g01 timed the routed 1.0 layout
+with the grade's constraints, and its figures are on the flow's own wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - High
+     - The first plan scaled the port budgets with the period, to 6.5 ns
+       outside at the capture port and 4.5 ns at the result port. The
+       front-end and the result consumer do not get faster with this block,
+       so beside them the capture port would miss by 1.6 ns and the result
+       port by 1.1 ns, while the block's own sign-off passed.
+     - The specification's port budgets stay 8.1 ns and 5.6 ns outside at
+       the grade, which leaves the capture port 1.9 ns inside.
+     - The sign-off's port budgets in func at ss and ff on the routed grade,
+       and the run records g01 and g02 (capture-port paths with their clock
+       and OCV share). This coverage shows the grade's capture port missing
+       setup by 0.183 ns (run g03), which is pending.
+   * - G2
+     - Medium
+     - The plan sought slack from a shorter clock tree, from 3.55 ns (run
+       s09) to about 2.5 ns. The worst 1.0 core path pays only about 0.04 ns
+       of clock (run g01). A shorter tree would put at risk the clock-pin
+       slew (132 ps of the 150 ps limit on the 1.1 level), the SRAM clock
+       balance and hold at ff (+0.124 ns on the 1.0 level), both figures
+       from run s13.
+     - The grade keeps the 1.0 tree. Only the capture registers get a clock
+       buffer, one clkbuf_8 after each leaf that feeds them.
+     - Run g01, and the grade's worst-path report with each path's clock
+       share (``make worst-paths`` in the grade's build, column
+       ``clock_ns``)
+   * - G3
+     - Medium
+     - The south macro row has 0.9 um to spare. Moving a south macro by
+       50 um cuts the 180 um pin gap to 130 um, or a 60 um channel to 10 um.
+     - South macros keep their 1.0 positions. A north macro may move by up
+       to about 120 um, with the reason in the run records. None was moved.
+     - The grade's floorplan check in CI, which holds the channel widths and
+       fails on a case that moves ``u_cap_mem0`` 50 um east (south row
+       channel of 9.80 um)

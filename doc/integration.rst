@@ -20,7 +20,9 @@ every check in the table. Release 1.1 comes as the same set of files for the
 reference in ``build/eco/synth_ihp``. Both levels have the same ports, pins,
 outline and keep-outs, and every check in the table runs on each. The 1.1
 block differs from 1.0 only in the FIRST_ERROR register and in the lengths
-of two scan chains (see Scan).
+of two scan chains (see Scan). Release 1.2 adds a 100 MHz grade of the 1.1
+block with views of its own, and section The 100 MHz grade gives what your top
+changes to use it.
 
 .. list-table::
    :header-rows: 1
@@ -285,10 +287,10 @@ levels, so your grid up to the strap ends may drop at most the rest.
 Clocks and resets
 =================
 
-``clk`` runs at 80 MHz at most and ``ring_clk`` at 20 MHz at most, with no
-phase relation in functional mode. The mean clock latency inside the block
-at ss is 3.55 ns for ``clk`` and 1.95 ns for ``ring_clk``, with 0.21 ns of
-skew (run s09). Balance the block's clock pins as
+``clk`` runs at 80 MHz at most (100 MHz in the grade) and ``ring_clk`` at
+20 MHz at most, with no phase relation in functional mode. The mean clock
+latency inside the 1.0 block at ss is 3.55 ns for ``clk`` and 1.95 ns for
+``ring_clk``, with 0.21 ns of skew (run s09). Balance the block's clock pins as
 sinks with that latency.
 
 Both clocks must run while a reset is held. Each reset pin must stay low for
@@ -325,3 +327,93 @@ a chain passes from ``ring_clk`` flops to ``clk`` flops it goes through a
 lockup latch. ``scan_mode`` = 1 takes both resets straight from their pins,
 and ``scan_en`` = 1 opens every clock gate. ``make scan-shift-check`` flushes every chain of
 the final netlist in the simulator.
+
+
+The 100 MHz grade
+=================
+
+Release 1.2 adds the 100 MHz grade, level ``mitosis_cre_100``. It has the
+function of release 1.1 and the same ports, pins, pin order and outline, and
+it is implemented anew from synthesis at 10 ns (*Mitosis-CRE specification*,
+section Release 1.2 grade). ``make g100-handoff`` writes its views to
+``build/g100/handoff`` from the layout of run g03, rebuilt as run g08.
+
+The grade is not signed off. Its capture port misses setup at ss by 0.183 ns
+on 30 endpoints from ``cap_valid`` to the ``in_data`` registers, with hold at
+ff at +0.037 ns and the rest of the block met (run g03, timed by the
+sign-off's timing groups). The capture window at 10 ns is too small for the
+present RTL, and the miss closes only with an RTL change that registers
+``cap_valid`` ahead of the ``in_data`` enable, which release 1.2 does not
+contain. A top that runs the grade at 100 MHz must accept this miss or wait
+for that change. At 80 MHz, release 1.1 stays the release to use.
+
+Changes at your top
+-------------------
+
+To use the grade in place of release 1.1, change the clk period in the
+functional mode and swap the views. Everything else stays as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Item
+     - Release 1.1
+     - 100 MHz grade
+   * - ``clk`` in func
+     - 12.5 ns
+     - 10 ns
+   * - ``clk`` in shift, ``ring_clk`` in both modes
+     - 50 ns
+     - 50 ns
+   * - Capture port budget outside
+     - 8.1 ns
+     - 8.1 ns
+   * - Result port budget outside
+     - 5.6 ns
+     - 5.6 ns
+   * - Ring port budget outside
+     - 20 ns
+     - 20 ns
+   * - Bound between ``clk`` and ``ring_clk``
+     - 12.5 ns
+     - 12.5 ns
+   * - Scan ports in func, outside
+     - 5.0 ns
+     - 4.0 ns
+   * - Clock latency and port delays in the hand-off SDC
+     - From the 1.1 views
+     - From the grade's views
+
+The port budgets stay the same in nanoseconds, so your front-end's capture
+path and your result consumer need no change. Take the grade's clock latency
+from its own hand-off SDC and models, not from the 1.0 figures in Clocks and
+resets, because its netlist, placement and clock tree are new. The same holds
+for the scan chains, whose order and lengths are in the grade's own chain
+report. Apply the 5 % cell-delay derate to the block as described in Block
+timing models.
+
+Views of the grade
+------------------
+
+The grade's folder holds the same files as release 1.1 (see Hand-off files),
+written from the grade's layout:
+
+- ``mitosis_cre.gds``, the grade's own layout
+- ``mitosis_cre.lef``, equal to the 1.1 abstract in size and in every pin's
+  name, direction, layer and shapes
+- ``mitosis_cre.v``, the final netlist
+- SPEF at ss, tt and ff
+- SDC for each mode at ss and ff, and the model SDC
+- Liberty models at ss, tt and ff
+
+The IHP reference netlist is that of release 1.1, because the RTL is the
+same.
+
+``make g100-abstract-compare`` compares the grade's LEF with the 1.1 LEF
+(size, and every pin's name, direction, layer and shapes) and fails on a bad
+copy that moves ``cap_valid`` by 5 um and puts ``res_data[0]`` on met4. ``make
+g100-checks`` runs on the grade the project checks that run on 1.0, so its
+models, hand-off constraints, abstract, final netlist and scan chains are
+checked in the same way as the 1.0 views, and it adds the abstract comparison
+and the floorplan check's moved-macro case.

@@ -14,9 +14,11 @@ The block is written in Verilog and implemented on sky130 (sky130_fd_sc_hd)
 with eight SRAM macros. The same RTL is synthesized for IHP SG13G2 as a
 reference netlist only. The ports, registers and answers that you can observe
 from outside are given in the *Mitosis-CRE interface* document. This document
-covers the design behind them, in release 1.1. Release 1.1 adds the
+covers the design behind them, in release 1.2. Release 1.1 adds the
 FIRST_ERROR register to release 1.0 as a change to the 1.0 layout (see
-Release 1.1 change below).
+Release 1.1 change below). Release 1.2 adds a 100 MHz speed grade of the 1.1
+block, the level ``mitosis_cre_100`` (see Release 1.2 grade below). Releases
+1.0 and 1.1 stay at 80 MHz as they were.
 
 .. list-table:: Top-level parameters
    :header-rows: 1
@@ -417,11 +419,12 @@ reset and after ERR_CLEAR. The new flops sit behind the unit's own gate
 Clocks, crossings and resets
 ============================
 
-The block has two clock domains. ``clk`` (80 MHz) runs the core and ``ring_clk``
-(20 MHz, asynchronous to clk) runs the ring stop and the register file. All
-gated clocks come from ``clock_gate`` wrappers. Each control signal that
-crosses passes a ``sync_2ff`` in the receiving domain, and data fields are held
-stable under a synchronized control.
+The block has two clock domains. ``clk`` runs the core, at 80 MHz in releases
+1.0 and 1.1 and at 100 MHz in the grade of release 1.2. ``ring_clk`` (20 MHz
+at every level, asynchronous to clk) runs the ring stop and the register
+file. All gated clocks come from ``clock_gate`` wrappers. Each control signal
+that crosses passes a ``sync_2ff`` in the receiving domain, and data fields are
+held stable under a synchronized control.
 
 .. list-table:: Clock domain crossings
    :header-rows: 1
@@ -468,9 +471,16 @@ duplicate or spurious access after either reset alone.
 
 CLEAR and ERR_CLEAR cross as pulses rather than toggles. A ring reset returns
 the line to 0, which the core ignores, whereas a toggle would be read as a
-command. A pulse of one ring_clk cycle spans four clk cycles, so the core
-always sees it, and the same holds for an ENABLE low time of one ring_clk
-cycle.
+command. A pulse of one ring_clk cycle spans four clk cycles (five at
+100 MHz), so the core always sees it, and the same holds for an ENABLE low
+time of one ring_clk cycle.
+
+Paths between clk and ring_clk are timed against a bound of 12.5 ns in each
+direction, without clock latency, and their hold is not checked. Every such
+path ends on a ``sync_2ff`` or carries held data that a synchronized qualifier
+releases two or more ring_clk cycles later. The bound is one core period at
+80 MHz and is kept at 100 MHz, where it still lies under the two core cycles
+(20 ns) that a ``sync_2ff`` takes.
 
 Resets
 ------
@@ -483,7 +493,8 @@ the control flops. Data flops, including the data fields of port flops, have no
 reset. With ``scan_mode`` = 1 the reset comes straight from the pin.
 
 Both clocks must run while a reset is held. Each reset pin must stay asserted
-for at least 8 ring_clk cycles (400 ns, 32 clk cycles). Both may be asserted
+for at least 8 ring_clk cycles (400 ns, 32 clk cycles at 80 MHz and 40 at
+100 MHz). Both may be asserted
 together. The length covers the longest chain of events that each reset must
 complete before it ends:
 
@@ -519,8 +530,9 @@ complete before it ends:
      - 275 ns
      - 300 ns
 
-The worst case of 300 ns is 6 ring_clk cycles. The specified 8 cycles leave
-100 ns of margin.
+The totals are taken at 80 MHz. The worst case of 300 ns is 6 ring_clk
+cycles, and the specified 8 cycles leave 100 ns of margin. At 100 MHz the clk
+steps are shorter, so the totals fall to 260 ns and 290 ns.
 
 A core reset alone empties the pipeline, the capture buffers and the result
 queue, stops the engine, sets ``search_forced``, marks all chains fresh and
@@ -656,7 +668,8 @@ Test modes
      - Clocks
      - Settings
    * - func
-     - clk 12.5 ns, ring_clk 50 ns, asynchronous
+     - clk 12.5 ns (10 ns in the 100 MHz grade), ring_clk 50 ns,
+       asynchronous
      - scan_en = 0, scan_mode = 0, held by case analysis
    * - shift
      - clk and ring_clk 50 ns, in phase from the tester
@@ -754,6 +767,30 @@ channels are narrowed, so the gap does not fall below 180 um. The north row need
 between the rows is about 1,027 um high (1,940 um less two 416.54 um macros and
 two 40 um channels).
 
+The floorplan check holds the channels on the placed layout. An edge channel
+must be at least 40 um wide and a channel between macros at least 60 um, each
+less one 0.46 um site that the snapping of a macro to the site grid can take.
+The south pin gap must be at least 180 um. The check reads these widths on the
+placed 1.0 layout:
+
+.. list-table:: Channel widths of the placed 1.0 layout, west to east
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Row
+     - Channels (um)
+   * - North
+     - 40.02, 100.28, 100.28, 100.28, 40.02
+   * - South
+     - 40.02, 59.80, 181.24 (pin gap), 59.80, 40.02
+
+The south row has 0.9 um to spare, so a south macro moved by 50 um cuts the
+pin gap to 130 um or a macro channel to 10 um. The 100 MHz grade keeps the
+1.0 macro positions in both rows. A north macro may move by up to about
+120 um where a placed run shows a read or broadcast path that needs it, with
+the reason in the run records, and none was moved because the core met 10 ns
+with the macros where they are (run g03).
+
 Pins
 ----
 
@@ -806,56 +843,136 @@ because the half-cycle read and the address setup both depend on when the
 macro clock arrives. The ring_clk tree stays near the gap, where the ring node
 sits.
 
+The 100 MHz grade builds its tree with the same settings as 1.0. A shorter
+tree would gain little, because the worst core paths pay 0.03 to 0.13 ns of
+clock (run g01), and it would put the clock-pin slew, the SRAM clock balance
+and hold at ff at risk. The one change is at the capture port. After the tree
+is built, a sky130_fd_sc_hd__clkbuf_8 is inserted on each leaf that feeds the
+capture registers (the 29 ``in_data`` registers and ``in_valid`` of the
+ingress), which clocks them about 0.15 ns after the tree's mean arrival
+(run g03). Section Timing budgets gives the reason.
+
 
 Timing budgets
 ==============
 
 The targets apply at the sky130 slow corner (ss, 1.60 V, 100 C) with 5 % OCV.
-The setup uncertainty is 375 ps and the hold uncertainty 50 ps.
+The setup uncertainty is 375 ps and the hold uncertainty 50 ps, and hold is
+judged at the fast corner (ff). The clk period is 12.5 ns in releases 1.0 and
+1.1 and 10 ns in the 100 MHz grade, which keeps the same corners, derates and
+uncertainties. In shift mode clk runs at 50 ns, and ring_clk runs at 50 ns in
+both modes, at every level.
 
-.. list-table:: Margins inside the block
+The port budgets outside the block are the same in nanoseconds at every level,
+because the front-end's capture-memory read path and the consumer beyond the
+east edge do not get faster with this block. Each level sets its period and
+port budgets in one place, its functional constraints
+(``constraints/mitosis_cre_func.sdc`` at 80 MHz and
+``constraints/mitosis_cre_100_func.sdc`` at 100 MHz), and both source the same
+functional-mode constraints.
+
+.. list-table:: Margins inside the block, before uncertainty
    :header-rows: 1
-   :widths: 34 18 18 30
+   :widths: 34 16 25 25
 
    * - Path
-     - Period
      - Outside
-     - Inside, before uncertainty
+     - Inside, clk at 12.5 ns
+     - Inside, clk at 10 ns
    * - Capture port in and out
-     - 12.5 ns
      - 8.1 ns
      - 4.4 ns
+     - 1.9 ns
    * - Result port in and out
-     - 12.5 ns
      - 5.6 ns
      - 6.9 ns
-   * - Ring in and out
-     - 50 ns
+     - 4.4 ns
+   * - Ring in and out (ring_clk, 50 ns)
      - 20 ns
      - 30 ns
+     - 30 ns
    * - SRAM read, falling edge to capture flop
-     - 12.5 ns
      -
      - 6.25 ns
+     - 5.0 ns
 
-The capture port is the tight interface. After the 375 ps uncertainty about
-4.0 ns remain, which must cover the clock insertion delay at the port flop, its
-clock-to-output delay and the wire to the west pins on the output side, and the
-wire and setup on the input side. This only works with the port flops at the
-pins. The result port keeps about 6.5 ns on the same terms, and the ring about
-29.6 ns for its single flop stage.
+The capture port is the tight interface. At 80 MHz about 4.0 ns remain after
+the 375 ps uncertainty, which must cover the clock insertion delay at the port
+flop, its clock-to-output delay and the wire to the west pins on the output
+side, and the wire and setup on the input side. This only works with the port
+flops at the pins. The result port keeps about 6.5 ns on the same terms, and
+the ring about 29.6 ns for its single flop stage.
 
 The sky130 macros launch read data after the falling clock edge, so the read
 has half a cycle. The macro's clock-to-data delay is at most 0.53 ns in its
 typical model, or 0.58 ns after a 10 % derate for the slow corner. With the
 375 ps uncertainty and about 0.3 ns of flop setup, about 5.0 ns of slack
-remain. Even at twice the typical macro delay about 4.5 ns remain.
+remain at 80 MHz. Even at twice the typical macro delay about 4.5 ns remain.
 This slack is an estimate, because the macros come with typical models only.
 The address path has a full cycle, and its only special element is the strong
 inverter at each pin, against a setup of 0.10 ns at the macro.
 
+The scan ports are timed in func as well, with a nominal 40 % of the clk period
+outside on each side, as on the ring (5.0 ns at 80 MHz, 4.0 ns at 100 MHz).
+
 The slacks after routing are reported in the run records. Until then the
 figures above are planned values.
+
+100 MHz grade
+-------------
+
+At 10 ns the capture port keeps 1.9 ns inside, and 1.525 ns after the setup
+uncertainty. That must cover the clock at the capture flop, its setup, the wire
+from the west pins and the enable logic in front of the capture registers. The
+result port keeps 4.4 ns, or about 4.0 ns after the uncertainty, and the ring
+is unchanged. The SRAM read has half of the 10 ns cycle, 5.0 ns. Less the
+0.58 ns derated macro delay, the 375 ps uncertainty and about 0.3 ns of setup,
+about 3.7 ns of slack remain, and about 3.3 ns at twice the typical macro
+delay. These two slacks are estimates for the same reason as at 80 MHz.
+
+Budgets scaled with the period (6.5 ns for the capture port and 4.5 ns for the
+result port) would pass the block's own sign-off and fail beside the
+unchanged front-end and consumer (the design review, finding G1).
+
+The capture window is too small at 100 MHz, as run g02 found. Every capture
+input (``cap_valid`` and ``cap_data[28:0]``) ends on the 29 ``in_data``
+registers or ``in_valid``, scan flops that take 0.41 to 0.44 ns of setup at
+ss. An input may change 0 ns after the mean clock arrival and must be stable
+8.1 ns before the next one, which leaves the block a window of 1.9 ns. The
+setup and hold uncertainties and the flop's setup leave about 1.05 ns of it.
+The port delays count from a reference register near the mean arrival, whose
+clock shares only the tree's root with the capture registers. The 5 % derates
+on about 3.7 ns of tree therefore take about 0.37 ns at ss and 0.15 ns at ff,
+with no reconvergence credit. The data path must also be slow enough to hold
+at ff and fast enough to set up at ss, and cells are about 2.5 times faster at
+ff. A later clock at the capture registers gained setup at ss and lost as much
+hold at ff (runs g04 and g05). In every run from g03 to g07 the setup and hold
+shortfalls together came to about 0.15 to 0.2 ns, counted at ss.
+
+.. list-table:: Capture port at 10 ns, func
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Run and capture clock
+     - Setup at ss
+     - Hold at ff
+     - Wires
+   * - g01, the 1.0 layout as built
+     - -1.175 ns (``cap_valid`` to ``in_data[24]``)
+     - +0.135 ns (whole block)
+     - Flow extraction
+   * - g03, one clkbuf_8 at the capture registers
+     - -0.183 ns (30 endpoints, ``cap_valid`` to ``in_data``)
+     - +0.037 ns
+     - Sign-off timing
+
+In run g01 the capture registers were clocked 0.42 ns before the reference
+register by the derates, and a hold delay cell of 0.49 ns sat on the path of
+the ``cap_valid`` enable. The layout of run g03 is the best one found, with
+the core met and hold passing at every corner. The window closes only when
+``cap_valid`` is registered ahead of the ``in_data`` enable. That is an RTL
+change outside release 1.2, so the grade's capture-port setup is pending and
+the grade is not signed off.
 
 
 Accuracy
@@ -944,3 +1061,46 @@ in after a register of the same unit and clock.
 
 The run record *e01: FIRST_ERROR as an ECO on the 1.0 layout* gives the
 estimate, the cost and the timing before and after.
+
+
+Release 1.2 grade
+=================
+
+The 100 MHz grade, level ``mitosis_cre_100``, has the function of release 1.1
+(the 1.0 RTL with the FIRST_ERROR patch) and the same ports, pins, pin order
+and outline (2,941.24 x 1,961.12 um). It is not a change to the 1.0 layout.
+The grade is implemented anew from synthesis at 10 ns with the 1.0 flow and
+scripts, in a build folder of its own, so its netlist, placement, clock tree,
+scan chains and routing are its own.
+
+.. list-table:: The grade beside release 1.1
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Release 1.1
+     - 100 MHz grade
+   * - clk in func
+     - 12.5 ns
+     - 10 ns
+   * - Port budgets outside
+     - 8.1 ns capture, 5.6 ns result, 20 ns ring
+     - The same
+   * - Layout
+     - Change to the 1.0 layout
+     - New from synthesis, 1.0 macro positions
+   * - Clock tree
+     - The 1.0 tree
+     - Built with the 1.0 settings, one clkbuf_8 after each leaf that feeds
+       the capture registers
+   * - Sign-off
+     - Signed off
+     - Not signed off, capture-port setup pending
+
+Given the 10 ns clock, synthesis builds carry networks in the lane sums and
+multipliers, the CORDIC and the DFT. It gives 41,451 cells, where the same
+synthesis at 12.5 ns gives 38,778 (run g02), well within the ceiling of
+74,000. After layout the core meets 10 ns (run g03). The capture port misses
+setup at ss, for the reason given in section Timing budgets, so the grade is
+not signed off. The rest of release 1.2 is built from the layout of run g03,
+rebuilt as run g08.
