@@ -213,10 +213,85 @@ compares later runs.
      - 0
      - 0
      - 69 cells added, 261 nets rerouted
+   * - g01
+     - 1.0 layout / a2af84f
+     - 1.0 final database timed at 10 ns
+     - -1.612
+     - 993 endpoints
+     - +0.135
+     - n/a
+     - n/a
+     - 38,666 cells (1.0)
+   * - g02
+     - 1.1 RTL / a2af84f
+     - grade, synthesis at 10 ns, 1.0 flow to GDS
+     - -0.288
+     - -7.341
+     - +0.069
+     - 0
+     - n/a
+     - 41,451 cells synthesized
+   * - g03
+     - 1.1 RTL / a2af84f
+     - grade, capture clkbuf_8, sign-off timing groups
+     - -0.183
+     - 30 endpoints
+     - +0.037
+     - 0
+     - n/a
+     - capture port only
+   * - g04
+     - 1.1 RTL / a2af84f with a longer chain
+     - grade, capture clock 0.35 ns later
+     - -0.129
+     - -1.148
+     - -0.096
+     - 0
+     - n/a
+     - hold cells on cap_data and D
+   * - g05
+     - 1.1 RTL / 4715566
+     - grade, clkbuf_1 and clkbuf_16, D nets locked
+     - -0.130
+     - -2.300
+     - -0.024
+     - 0
+     - n/a
+     - capture port both checks
+   * - g06
+     - 1.1 RTL / 81a7198
+     - grade, cap_valid tightened in synthesis
+     - -0.109
+     - -0.001 (core)
+     - -0.046
+     - 0
+     - n/a
+     - 41,249 cells synthesized
+   * - g07
+     - 1.1 RTL / 6fec324 with clkbuf_8 and locked D nets
+     - grade, sign-off timing groups
+     - -0.211
+     - 30 endpoints
+     - +0.005
+     - 0
+     - n/a
+     - capture port only
+   * - g08
+     - 1.1 RTL / 9b10a63
+     - grade, g03 settings again, to GDS
+     - -0.164
+     - -4.477
+     - +0.037
+     - 0
+     - n/a
+     - equal to g03
 
 Each run has a record in this folder named after it (for example
 ``r01_trial_synthesis`` for run r01), and the stage reports of the
 signed-off layout are in ``s02_stage_reports``. The sign-off runs s11 and s12
 of the 1.1 level are recorded with the ECO in ``e01_first_error_eco``. The
 1.1 rows give the sign-off's figures, except the e01 row, whose slacks are the
-stage's own on the flow's extraction.
+stage's own on the flow's extraction. The grade's runs g01 to g08 are recorded
+in ``g01_grade_first_timing`` and ``g02_grade_closure``. Their slacks are on
+the flow's extraction unless the row says sign-off, and the TNS column gives
+the count of failing endpoints where the sign-off gave no total.

@@ -50,9 +50,14 @@ hold at ff in the functional mode, in ns.
      - cap_valid and cap_data through hold cells
    * - g08
      - a clkbuf_8 (g03 again, on the current scripts)
-     - see below
-     - see below
-     - see below
+     - -0.164 flow
+     - +0.037 flow
+     - the same as g03 at every stage
+
+In the table, "flow" is the ECO stage's own summary on the flow's wires
+(``build/g100/final/timing_summary.rpt``), which reads the port budgets in the
+same session as the repair; the worst-path script, which reads them again
+after the wires, gives up to 0.01 ns more (g02: -0.299 against -0.288).
 
 Synthesis at 10 ns (g02)
 ------------------------
@@ -89,6 +94,11 @@ faster enable from synthesis (g06) shortened its own hold path at ff as much
 as its setup path at ss. In every run the setup shortfall plus the hold
 shortfall, counted at ss, stayed at about 0.15 to 0.2 ns, whatever the clock
 and the delay cells.
+
+Run g08 rebuilt the g03 settings on the final scripts, at commit 9b10a63. Its
+stage summaries equal those of g03 (after the tree -0.017 ns, global route
+-0.057 ns, ECO stage -0.164 ns setup and +0.037 ns hold), so it is the same
+layout, and the release takes it.
 
 The single clkbuf_8 of g03 is the best layout: hold passes at every corner,
 the core meets 10 ns, and only the cap_valid enable misses setup, by
