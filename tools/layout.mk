@@ -46,7 +46,7 @@ $(LAYOUT_LEF)/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef s
 	python3 scripts/antenna_lef.py $< $@
 
 # Floorplan, with the address drivers placed at the SRAM pins
-INPUTS_floorplan = $(LAYOUT_NETLIST) $(CONSTRAINTS) $(SRAM_LEFS) flow/floorplan.tcl $(LAYOUT_SETTINGS)
+INPUTS_floorplan = $(LAYOUT_NETLIST) $(CONSTRAINTS) $(SRAM_LEFS) flow/floorplan.tcl $(LAYOUT_SETTINGS) $(wildcard flow/pins_$(LEVEL).txt)
 COMMAND_floorplan = $(call layout_stage,floorplan,flow/floorplan.tcl)
 
 $(BUILD)/floorplan/$(TOP).odb: $(STAMPS)/floorplan.sha256
