@@ -169,22 +169,51 @@ proc port_names {patterns} {
     return $names
 }
 
-# Put the clocks in the middle of the south gap
-set gap_centre [expr {($gap_lx + $gap_ux) / 2.0}]
-place_pin -pin_name clk -layer $pin_ver_layer -location [list $gap_centre 0] -force_to_die_boundary
-place_pin -pin_name ring_clk -layer $pin_ver_layer -location [list [expr {$gap_centre + 10}] 0] \
-    -force_to_die_boundary
+# Place the pins where the level's list puts them, or else by side
+# A grade that must replace an earlier release takes that release's pins exactly, because the pin placer
+# follows the netlist and would move them.
+if {$pin_list ne ""} {
+    set placed 0
+    foreach line [split [read_text $pin_list] \n] {
+        if {[string trim $line] eq "" || [string match #* $line]} {
+            continue
+        }
+        lassign $line name layer x1 y1 x2 y2
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "floorplan: $pin_list names $name, which the block lacks"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [expr {round($x1 * $dbu)}] \
+            [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+        $bpin setPlacementStatus PLACED
+        incr placed
+    }
+    if {$placed != [llength [lmap bterm [$block getBTerms] {expr {[$bterm getSigType] eq "SIGNAL" ? 1 : [continue]}}]]} {
+        error "floorplan: $pin_list places $placed pins, not every signal pin"
+    }
+    puts "floorplan: $placed pins placed from $pin_list"
+} else {
+    # Put the clocks in the middle of the south gap
+    set gap_centre [expr {($gap_lx + $gap_ux) / 2.0}]
+    place_pin -pin_name clk -layer $pin_ver_layer -location [list $gap_centre 0] -force_to_die_boundary
+    place_pin -pin_name ring_clk -layer $pin_ver_layer -location [list [expr {$gap_centre + 10}] 0] \
+        -force_to_die_boundary
 
-# Place the other pins by side
-set west_pins [port_names {cap_* scan_*}]
-set east_pins [port_names {res_*}]
-set south_pins [port_names {ring_in_* ring_out_* rst_n ring_rst_n}]
-set_io_pin_constraint -pin_names $west_pins -region left:$band_lly-$band_ury
-set_io_pin_constraint -pin_names $east_pins -region right:$band_lly-$band_ury
-set_io_pin_constraint -pin_names $south_pins \
-    -region bottom:[expr {$gap_lx + $macro_halo}]-[expr {$gap_ux - $macro_halo}]
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
-puts "floorplan: pins west [llength $west_pins], east [llength $east_pins], south [expr {[llength $south_pins] + 2}]"
+    # Place the other pins by side
+    set west_pins [port_names {cap_* scan_*}]
+    set east_pins [port_names {res_*}]
+    set south_pins [port_names {ring_in_* ring_out_* rst_n ring_rst_n}]
+    set_io_pin_constraint -pin_names $west_pins -region left:$band_lly-$band_ury
+    set_io_pin_constraint -pin_names $east_pins -region right:$band_lly-$band_ury
+    set_io_pin_constraint -pin_names $south_pins \
+        -region bottom:[expr {$gap_lx + $macro_halo}]-[expr {$gap_ux - $macro_halo}]
+    place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+    puts "floorplan: pins west [llength $west_pins], east [llength $east_pins], south [expr {[llength $south_pins] + 2}]"
+}
 
 # Cut the rows at the halos and place the taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell \

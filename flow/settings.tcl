@@ -82,6 +82,8 @@ set gcell_pitch 6.9
 set macro_top_offset 0.8
 
 # Pins and taps
+# A pin list, when given, fixes every signal pin (see scripts/pin_list.py)
+set pin_list ""
 set pin_hor_layer met3
 set pin_ver_layer met2
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
