@@ -717,7 +717,8 @@ g100-signoff: g100-synth g100-handoff
 	$(SIGNOFF_G100)
 
 # The grade's abstract against the 1.1 abstract, so that a top can swap one for the other
-g100-abstract-compare: g100-handoff eco-handoff
+# It reads both views as built, so that it never starts a rebuild of either level.
+g100-abstract-compare: $(G100)/handoff/$(TOP).lef $(ECO)/handoff/$(TOP).lef
 	$(G100_MAKE) abstract-compare abstract-compare-case ABSTRACT_REFERENCE=build/../eco/handoff/$(TOP).lef
 
 # The grade's floorplan check on a copy of its placed layout with one south-row macro moved, which must fail
