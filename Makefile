@@ -676,8 +676,7 @@ $(G100)/synth_ihp/$(TOP).v: eco-ihp
 	mkdir -p $(G100)
 	ln -sfn ../eco/synth_ihp $(G100)/synth_ihp
 
-G100_MAKE = $(MAKE) --no-print-directory -C $(G100_SOURCES) LEVEL=$(G100_LEVEL) -o build/synth_ihp/$(TOP).v \
-	SCAN_DIR=build/final
+G100_MAKE = $(MAKE) --no-print-directory -C $(G100_SOURCES) LEVEL=$(G100_LEVEL) -o build/synth_ihp/$(TOP).v
 
 g100-synth: g100-sources
 	$(G100_MAKE) synth
@@ -726,7 +725,7 @@ g100-floorplan-case: g100-place
 	$(G100_MAKE) floorplan-move-case
 
 # The project's checks of the grade: those of 1.0, the scan flush, the IHP hand-off and the abstract comparison
-G100_CHECKS = $(OWN_CHECKS) scan-shift-check scan-shift-check-case handoff-ihp floorplan-move-case
+G100_CHECKS = $(OWN_CHECKS) handoff-ihp floorplan-move-case
 
 g100-checks: g100-handoff $(G100)/synth_ihp/$(TOP).v
 	status=0; failed=""; \
@@ -734,6 +733,9 @@ g100-checks: g100-handoff $(G100)/synth_ihp/$(TOP).v
 	    echo "g100-checks: make $$target"; \
 	    $(G100_MAKE) $$target || { status=1; failed="$$failed $$target"; echo "g100-checks: $$target FAILED"; }; \
 	done; \
+	echo "g100-checks: make scan-shift-check scan-shift-check-case on the final netlist"; \
+	$(G100_MAKE) scan-shift-check scan-shift-check-case SCAN_DIR=build/final \
+	    || { status=1; failed="$$failed scan-shift-check"; }; \
 	$(MAKE) g100-abstract-compare || { status=1; failed="$$failed g100-abstract-compare"; }; \
 	[ -z "$$failed" ] || echo "g100-checks: failed:$$failed"; \
 	exit $$status
