@@ -1,4 +1,4 @@
-Runs g02 to g08: closing the grade at 10 ns
+Runs g02 to g10: closing the grade at 10 ns
 ===========================================
 
 Each run rebuilt the grade in ``build/g100`` with ``make g100-layout``
@@ -53,6 +53,16 @@ hold at ff in the functional mode, in ns.
      - -0.164 flow
      - +0.037 flow
      - the same as g03 at every stage
+   * - g09
+     - g08 with every pin at its 1.1 position, whole sign-off s15
+     - -0.179 sign-off
+     - met
+     - capture port (22 ends), cap_ready; clock-pin slew 153 ps at tt
+   * - g10
+     - g09 with a clkbuf_16 in front of the capture registers
+     - see run s16
+     - see run s16
+     - the release layout
 
 In the table, "flow" is the ECO stage's own summary on the flow's wires
 (``build/g100/final/timing_summary.rpt``), which reads the port budgets in the
@@ -111,3 +121,21 @@ derates' share by about 0.1 ns at most and put the clock-pin slew, the SRAM
 clock balance and hold at ff at risk (the second finding of the grade's
 review), and capture registers without scan, which would take 30 flops out of
 the chains.
+
+Pins of release 1.1 (g09, g10)
+------------------------------
+
+The grade's abstract comparison found 179 of the 202 pins of g08 away from
+their 1.1 positions, by up to 87 um (``scan_en``), on the same sides and in
+the same order. The pin placer follows the netlist, which synthesis at 10 ns
+changed. The grade's floorplan now fixes every signal pin from a list
+generated from the 1.1 final DEF (``flow/pins_mitosis_cre_100.txt``, written
+by ``scripts/pin_list.py``), and the comparison passes.
+
+With the 1.1 pins (g09, commit a54d894), the whole sign-off run s15 read the
+capture port 0.179 ns short on 22 endpoints (cap_data[7] worst), cap_ready
+0.064 ns short on the project's own reading of the sign-off's wires, and the
+core met. It also failed the clock-pin slew at tt: 153 ps of the 150 ps limit
+on the 30 capture registers behind the clkbuf_8. Run s15 was stopped before
+its DRC. Run g10 (commit after a54d894 that sets a clkbuf_16) is the release
+layout, signed off in run s16.
