@@ -745,3 +745,11 @@ doc-images: layout-pictures
 	PICTURE_DEF=$(BUILD)/final/$(TOP).def PICTURE_PNG=doc/images/$(TOP)_final.png PICTURE_RESOLUTION=4.0 \
 	    $(PICTURE) scripts/layout_picture.tcl
 	cp $(BUILD)/groute/congestion.png doc/images/congestion_groute.png
+
+# Pictures of the grade's final layout and global-route congestion for its run records
+.PHONY: g100-doc-images
+g100-doc-images:
+	$(G100_MAKE) build/groute/$(TOP).odb
+	PICTURE_DEF=$(G100)/final/$(TOP).def PICTURE_PNG=doc/images/$(TOP)_100_final.png PICTURE_RESOLUTION=4.0 \
+	    $(PICTURE) scripts/layout_picture.tcl
+	cp $(G100)/groute/congestion.png doc/images/congestion_groute_100.png
