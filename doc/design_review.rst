@@ -184,7 +184,7 @@ with the grade's constraints, and its figures are on the flow's own wires.
      - The sign-off's port budgets in func at ss and ff on the routed grade,
        and the run records g01 and g02 (capture-port paths with their clock
        and OCV share). This coverage shows the grade's capture port missing
-       setup by 0.183 ns (run g03), which is pending.
+       setup by 0.123 ns (run s16), which is pending.
    * - G2
      - Medium
      - The plan sought slack from a shorter clock tree, from 3.55 ns (run
@@ -194,7 +194,7 @@ with the grade's constraints, and its figures are on the flow's own wires.
        balance and hold at ff (+0.124 ns on the 1.0 level), both figures
        from run s13.
      - The grade keeps the 1.0 tree. Only the capture registers get a clock
-       buffer, one clkbuf_8 after each leaf that feeds them.
+       buffer, one clkbuf_16 after each leaf that feeds them.
      - Run g01, and the grade's worst-path report with each path's clock
        share (``make worst-paths`` in the grade's build, column
        ``clock_ns``)

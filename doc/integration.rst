@@ -336,12 +336,12 @@ Release 1.2 adds the 100 MHz grade, level ``mitosis_cre_100``. It has the
 function of release 1.1 and the same ports, pins, pin order and outline, and
 it is implemented anew from synthesis at 10 ns (*Mitosis-CRE specification*,
 section Release 1.2 grade). ``make g100-handoff`` writes its views to
-``build/g100/handoff`` from the layout of run g03, rebuilt as run g08.
+``build/g100/handoff`` from the layout of run g10.
 
-The grade is not signed off. Its capture port misses setup at ss by 0.183 ns
+The grade is not signed off. Its capture port misses setup at ss by 0.123 ns
 on 30 endpoints from ``cap_valid`` to the ``in_data`` registers, with hold at
-ff at +0.037 ns and the rest of the block met (run g03, timed by the
-sign-off's timing groups). The capture window at 10 ns is too small for the
+ff at +0.032 ns and the rest of the block met (whole sign-off run s16, SIGNOFF
+OPEN with only that item open). The capture window at 10 ns is too small for the
 present RTL, and the miss closes only with an RTL change that registers
 ``cap_valid`` ahead of the ``in_data`` enable, which release 1.2 does not
 contain. A top that runs the grade at 100 MHz must accept this miss or wait
@@ -416,4 +416,9 @@ copy that moves ``cap_valid`` by 5 um and puts ``res_data[0]`` on met4. ``make
 g100-checks`` runs on the grade the project checks that run on 1.0, so its
 models, hand-off constraints, abstract, final netlist and scan chains are
 checked in the same way as the 1.0 views, and it adds the abstract comparison
-and the floorplan check's moved-macro case.
+and the floorplan check's moved-macro case. On the layout of run g10 every one
+of them passed: the abstract comparison (202 pins, 626 shapes the same), the
+hand-off SDC check within 1 ps of run s16 at ss and ff, the block models
+within 20 ps of flat timing, the final-netlist proof, the scan flush of 8
+chains of 817 to 818 flops, and the result streams, cycle for cycle equal to
+those of the 1.1 IHP netlist.

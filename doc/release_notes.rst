@@ -1,6 +1,86 @@
 =======================
-Mitosis-CRE release 1.1
+Mitosis-CRE release 1.2
 =======================
+
+Release 1.2 adds a 100 MHz speed grade of the release 1.1 block, the level
+``mitosis_cre_100``. It has the 1.1 RTL, ports, pins and outline, and it is
+implemented anew from synthesis at 10 ns with the 1.0 scripts and the grade's
+settings. Releases 1.0 and 1.1 are unchanged and rebuild bit for bit.
+
+**The grade is not signed off.** Its whole sign-off run s16 ended SIGNOFF
+OPEN: every check passed but setup at ss, where the capture port misses by
+0.123 ns on 30 endpoints, listed in ``signoff/pending``. The
+core of the block meets 10 ns.
+
+A release run of all three levels from a clean clone of commit d7a6eed (run
+s17) was started after run s16, and its outcome is not recorded here yet.
+
+
+What changed
+============
+
+- A third sky130 level in ``build/g100``, built by ``make g100-layout`` from a
+  copy of the sources with the 1.1 RTL and bench patches, signed off by
+  ``make g100-signoff`` and checked by ``make g100-checks``.
+- One functional constraints file per level sets its period and port
+  budgets (``constraints/mitosis_cre_func.sdc`` at 12.5 ns,
+  ``constraints/mitosis_cre_100_func.sdc`` at 10 ns), and both source the
+  same functional-mode constraints. The budgets stay 8.1 ns at the capture
+  port and 5.6 ns at the result port outside the block at both levels.
+- The grade's layout settings add one clkbuf_16 in front of the capture
+  registers after the clock tree and fix every signal pin at its 1.1
+  position. The 1.0 macro positions and clock tree are kept.
+- The floorplan check also holds the channel widths and the pin gap, and
+  fails a copy of the placed grade with a south macro moved 50 um. A new
+  check compares the grade's abstract with the 1.1 abstract. The worst-path
+  report gives each path's clock and OCV share.
+
+The grade against release 1.1
+=============================
+
+.. list-table:: Run s16 and ``make g100-checks``
+   :header-rows: 1
+
+   * - Figure
+     - 100 MHz grade
+     - Release 1.1 (run s13)
+   * - Setup slack at ss, func and shift
+     - -0.123 ns (capture port) and +1.599 ns
+     - +1.057 ns and +2.399 ns at 12.5 ns
+   * - Hold slack at ff
+     - +0.032 ns
+     - +0.126 ns
+   * - Cells synthesized
+     - 41,443 (41,140 logic)
+     - 38,666 plus 69
+   * - Power in the workload (estimate)
+     - 111.5 mW at 100 MHz
+     - 92.7 mW at 80 MHz
+   * - Static IR drop (estimate)
+     - 0.29 % (5.2 mV)
+     - 0.25 %
+   * - Clock skew, port skew, insertion delay at ss
+     - 0.339 ns, 0.143 ns, 3.93 ns
+     - 0.216 ns, 0.115 ns
+   * - Final utilization
+     - 46.57 %
+     - 46.52 %
+
+The run records *g01: the 1.0 layout timed at 10 ns* and *Runs g02 to g10:
+closing the grade at 10 ns* give every attempt with its worst paths, cause
+and the fix that followed.
+
+Open
+====
+
+The capture port's setup miss stays open until ``cap_valid`` is registered
+ahead of the in_data enable, an RTL change and a reviewed job of its own. A
+top that uses the grade at 100 MHz must accept the miss; at 80 MHz, release
+1.1 stays the one to use (*Mitosis-CRE integration notes*, section "The
+100 MHz grade").
+
+Release 1.1
+===========
 
 Release 1.1 is release 1.0 of the Mitosis-CRE hard block for sky130
 (sky130_fd_sc_hd) with one register more, FIRST_ERROR at 0x103, built as an
@@ -11,7 +91,7 @@ with the release bars judged and nothing open. Every project check passed at
 both levels, and the 1.0 level's figures equal those of release 1.0.
 
 What changed
-============
+------------
 
 - FIRST_ERROR holds the chain index of the burst and the chain index that the
   mismatching sample carried for the first chain error after a core reset or
@@ -32,7 +112,7 @@ What changed
   both levels.
 
 What the ECO cost
-=================
+-----------------
 
 .. list-table:: 1.1 level against the 1.0 layout (run s13)
    :header-rows: 1
@@ -72,7 +152,7 @@ The run record *e01: FIRST_ERROR as an ECO on the 1.0 layout* gives the
 estimate, the trials and the picture of the change.
 
 Open
-====
+----
 
 The README's open list holds what is weaker than it looks. New with 1.1: the
 nets estimate rests on trial runs of the stage, the 1.1 scan chains are no

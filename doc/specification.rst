@@ -789,7 +789,8 @@ pin gap to 130 um or a macro channel to 10 um. The 100 MHz grade keeps the
 1.0 macro positions in both rows. A north macro may move by up to about
 120 um where a placed run shows a read or broadcast path that needs it, with
 the reason in the run records, and none was moved because the core met 10 ns
-with the macros where they are (run g03).
+with the macros where they are (runs g03 to g10). The grade's pins are fixed
+at their 1.1 positions from a list taken from the 1.1 layout.
 
 Pins
 ----
@@ -847,10 +848,12 @@ The 100 MHz grade builds its tree with the same settings as 1.0. A shorter
 tree would gain little, because the worst core paths pay 0.03 to 0.13 ns of
 clock (run g01), and it would put the clock-pin slew, the SRAM clock balance
 and hold at ff at risk. The one change is at the capture port. After the tree
-is built, a sky130_fd_sc_hd__clkbuf_8 is inserted on each leaf that feeds the
-capture registers (the 29 ``in_data`` registers and ``in_valid`` of the
-ingress), which clocks them about 0.15 ns after the tree's mean arrival
-(run g03). Section Timing budgets gives the reason.
+is built, a sky130_fd_sc_hd__clkbuf_16 is inserted on each leaf that feeds
+the capture registers (the 29 ``in_data`` registers and ``in_valid`` of the
+ingress), which clocks them about 0.1 to 0.15 ns after the tree's mean arrival
+(port skew 0.143 ns at ss in run s16). A clkbuf_8 there left the clock pins at
+153 ps of slew at tt, over the 150 ps limit (run g09). Section Timing budgets
+gives the reason.
 
 
 Timing budgets
@@ -965,11 +968,16 @@ shortfalls together came to about 0.15 to 0.2 ns, counted at ss.
      - -0.183 ns (30 endpoints, ``cap_valid`` to ``in_data``)
      - +0.037 ns
      - Sign-off timing
+   * - g10, one clkbuf_16, the 1.1 pins (run s16)
+     - -0.123 ns (30 endpoints, ``cap_valid`` to ``in_data``)
+     - +0.032 ns
+     - Sign-off
 
 In run g01 the capture registers were clocked 0.42 ns before the reference
 register by the derates, and a hold delay cell of 0.49 ns sat on the path of
-the ``cap_valid`` enable. The layout of run g03 is the best one found, with
-the core met and hold passing at every corner. The window closes only when
+the ``cap_valid`` enable. The layout of run g10 (run g03 with the 1.1 pins and
+a clkbuf_16) is the release layout, with the core met and hold passing at
+every corner. The window closes only when
 ``cap_valid`` is registered ahead of the ``in_data`` enable. That is an RTL
 change outside release 1.2, so the grade's capture-port setup is pending and
 the grade is not signed off.
@@ -1091,7 +1099,7 @@ scan chains and routing are its own.
      - New from synthesis, 1.0 macro positions
    * - Clock tree
      - The 1.0 tree
-     - Built with the 1.0 settings, one clkbuf_8 after each leaf that feeds
+     - Built with the 1.0 settings, one clkbuf_16 after each leaf that feeds
        the capture registers
    * - Sign-off
      - Signed off
@@ -1100,7 +1108,8 @@ scan chains and routing are its own.
 Given the 10 ns clock, synthesis builds carry networks in the lane sums and
 multipliers, the CORDIC and the DFT. It gives 41,451 cells, where the same
 synthesis at 12.5 ns gives 38,778 (run g02), well within the ceiling of
-74,000. After layout the core meets 10 ns (run g03). The capture port misses
-setup at ss, for the reason given in section Timing budgets, so the grade is
-not signed off. The rest of release 1.2 is built from the layout of run g03,
-rebuilt as run g08.
+74,000. After layout the core meets 10 ns (runs g03 to g10). The capture port
+misses setup at ss, for the reason given in section Timing budgets, so the
+grade is not signed off. The rest of release 1.2 is built from the layout of
+run g10, signed off in run s16 (41,443 cells synthesized by the sign-off's
+count).

@@ -7,7 +7,8 @@ are at ss_100C_1v60 and hold figures at ff_n40C_1v95, in ns, in the
 functional mode unless noted. Placement figures are estimates with ideal
 clocks. Every slack through an SRAM rests on its typical-only view and is an
 estimate. ``signoff.csv`` holds the figures of the last recorded sign-off
-(run s08 for the 1.0 level, equal in runs s09 and s13, and run s12 for the 1.1 level),
+(run s08 for the 1.0 level, equal in runs s09 and s13, run s12 for the 1.1
+level and run s16 for the 100 MHz grade),
 against which the sign-off's record check
 compares later runs.
 
@@ -285,6 +286,33 @@ compares later runs.
      - 0
      - n/a
      - equal to g03
+   * - g09
+     - 1.1 RTL / a54d894
+     - grade with the 1.1 pins, whole sign-off s15 stopped before DRC
+     - -0.179
+     - 22 endpoints
+     - met
+     - 0
+     - not run
+     - clock-pin slew 153 ps at tt
+   * - g10
+     - 1.1 RTL / c4c479d
+     - grade release layout, a clkbuf_16 at the capture registers
+     - -0.163 (flow)
+     - -4.063 (flow)
+     - +0.053 (flow)
+     - 0
+     - n/a
+     - signed off in s16
+   * - s16
+     - 1.1 RTL / bae3b3a
+     - grade, whole sign-off --record, OPEN (capture port pending)
+     - -0.123
+     - 30 endpoints
+     - +0.032
+     - 0
+     - 0
+     - 41,443 cells, 46.57 %, 111.5 mW
 
 Each run has a record in this folder named after it (for example
 ``r01_trial_synthesis`` for run r01), and the stage reports of the
@@ -292,6 +320,7 @@ signed-off layout are in ``s02_stage_reports``. The sign-off runs s11 and s12
 of the 1.1 level are recorded with the ECO in ``e01_first_error_eco``. The
 1.1 rows give the sign-off's figures, except the e01 row, whose slacks are the
 stage's own on the flow's extraction. The grade's runs g01 to g08 are recorded
-in ``g01_grade_first_timing`` and ``g02_grade_closure``. Their slacks are on
+in ``g01_grade_first_timing`` and ``g02_grade_closure``, and run s16 in
+``s16_grade_signoff``. Their slacks are on
 the flow's extraction unless the row says sign-off, and the TNS column gives
 the count of failing endpoints where the sign-off gave no total.

@@ -137,5 +137,5 @@ capture port 0.179 ns short on 22 endpoints (cap_data[7] worst), cap_ready
 0.064 ns short on the project's own reading of the sign-off's wires, and the
 core met. It also failed the clock-pin slew at tt: 153 ps of the 150 ps limit
 on the 30 capture registers behind the clkbuf_8. Run s15 was stopped before
-its DRC. Run g10 (commit after a54d894 that sets a clkbuf_16) is the release
+its DRC. Run g10 (commit c4c479d, a clkbuf_16) is the release
 layout, signed off in run s16.
