@@ -12,8 +12,10 @@ OPEN: every check passed but setup at ss, where the capture port misses by
 0.123 ns on 30 endpoints, listed in ``signoff/pending``. The
 core of the block meets 10 ns.
 
-A release run of all three levels from a clean clone of commit d7a6eed (run
-s17) was started after run s16, and its outcome is not recorded here yet.
+The release run s17 rebuilt all three levels from a clean clone of commit
+d7a6eed with ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS at 1.0
+and 1.1 with the figures of run s13, and SIGNOFF FAIL at the grade on the
+pending capture-port item alone. Every project check passed at every level.
 
 
 What changed

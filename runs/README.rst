@@ -313,6 +313,15 @@ compares later runs.
      - 0
      - 0
      - 41,443 cells, 46.57 %, 111.5 mW
+   * - s17
+     - all levels / d7a6eed
+     - release 1.2, make signoff --release, clean clone: PASS at 1.0 and 1.1, FAIL at the grade (pending item)
+     - +1.057 (1.0, 1.1), -0.123 (grade)
+     - 0, 0, 30 endpoints
+     - +0.124, +0.126, +0.032
+     - 0
+     - 0
+     - figures equal to s13 and s16
 
 Each run has a record in this folder named after it (for example
 ``r01_trial_synthesis`` for run r01), and the stage reports of the
@@ -320,7 +329,7 @@ signed-off layout are in ``s02_stage_reports``. The sign-off runs s11 and s12
 of the 1.1 level are recorded with the ECO in ``e01_first_error_eco``. The
 1.1 rows give the sign-off's figures, except the e01 row, whose slacks are the
 stage's own on the flow's extraction. The grade's runs g01 to g08 are recorded
-in ``g01_grade_first_timing`` and ``g02_grade_closure``, and run s16 in
-``s16_grade_signoff``. Their slacks are on
+in ``g01_grade_first_timing`` and ``g02_grade_closure``, run s16 in
+``s16_grade_signoff`` and the release run s17 in ``s17_release_1_2``. Their slacks are on
 the flow's extraction unless the row says sign-off, and the TNS column gives
 the count of failing endpoints where the sign-off gave no total.

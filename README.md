@@ -41,14 +41,17 @@ and the project's checks (`make g100-checks`).
 
 Releases 1.0 (commit 15b61ea, run s09) and 1.1 (commit bf1c760, run s13) are
 unchanged: `make signoff` rebuilds them bit for bit (the final DEF and netlist
-of both levels equal those of the 1.1 release build at the release 1.2
-scripts), and their figures below are those of run s13.
+of both levels built with the release 1.2 scripts equal those built before
+them), and their figures below are those of run s13, equal in the release run
+s17.
 
-A release run of all three levels, `make signoff SIGNOFF_FLAGS=--release` from
-a clean clone of commit d7a6eed (run s17), was started after run s16. Its
-outcome is not recorded here yet, so the 1.0 and 1.1 figures below rest on
-run s13 and the grade's on run s16.
-
+The release run s17, `make signoff SIGNOFF_FLAGS=--release` from a clean clone
+of commit d7a6eed, rebuilt all three levels in 129 minutes: SIGNOFF PASS at
+1.0 (30 checks) and 1.1 (31 checks) with figures equal to run s13, SIGNOFF
+FAIL at the grade on its one pending item alone (29 checks passed, record 16
+of 16), and every project check passed at every level, each also failing its
+bad case. `make signoff` therefore ends with an error. The commits after
+d7a6eed change documents, pictures and a picture target only.
 
 The 1.1 change is kept as patches in `eco/`, which `make` applies to copies
 of the sources: `build/eco/src` for the 1.1 ECO on the 1.0 layout, and
@@ -82,8 +85,9 @@ timing and power views are estimates. The runs are listed in the table of
 | Final netlist equal to the RTL | proved in full (`make equivalence-final`) | proved in full against the patched RTL | proved in full against the 1.1 RTL |
 | Power in the workload (estimate) | 92.7 mW at 80 MHz | 92.7 mW | 111.5 mW at 100 MHz |
 
-The 1.0 column comes from runs s09 and s13, the 1.1 column from run s13 and
-the grade's column from run s16 and `make g100-checks` on its layout. The
+The 1.0 column comes from runs s09, s13 and s17, the 1.1 column from runs s13
+and s17, and the grade's column from runs s16 and s17 and `make g100-checks`
+on its layout. The
 ECO's own targets are goals of the 1.1 sign-off, twice the estimate that the
 run record *e01: FIRST_ERROR as an ECO on the 1.0 layout* states:
 
