@@ -487,7 +487,8 @@ clean:
 # of the copy then builds and checks the 1.1 level there, while the 1.0 build and sources stay as they are.
 ECO := $(BUILD)/eco
 ECO_SOURCES := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# The 1.1 patches, named one by one, so that no other patch can reach the 1.1 copy
+ECO_PATCHES := eco/first_error_checks.patch eco/first_error_rtl.patch eco/first_error_tb.patch
 ECO_COPIED := rtl tb constraints scripts flow tools tests designs signoff
 # The supply feed points are left out of the inputs, because their rule reads the 1.0 layout
 INPUTS_eco_sources = Makefile $(ECO_PATCHES) \
@@ -644,14 +645,14 @@ eco-checks: eco-layout $(ECO)/place/$(TOP).odb
 	[ -z "$$failed" ] || echo "eco-checks: failed:$$failed"; \
 	exit $$status
 
-# The 100 MHz grade: the 1.1 sources implemented anew from synthesis at 10 ns
-# The RTL and bench patches of 1.1 apply to a copy of the sources whose build folder is a link to $(G100). Each
-# rule of the copy then runs at the grade's level, with its constraints and settings, from synthesis to GDS. The
-# grade's IHP reference is the 1.1 IHP netlist, linked in and never rebuilt in the copy.
+# The 100 MHz grade: the 1.1 sources with the grade's capture-port change, implemented from synthesis at 10 ns
+# The RTL and bench patches of 1.1 and the grade's own RTL patch (grade/, where the 1.1 copy never looks) apply to
+# a copy of the sources whose build folder is a link to $(G100). Each rule of the copy then runs at the grade's
+# level, with its constraints and settings, from synthesis to GDS, and builds the grade's own IHP reference.
 G100 := $(BUILD)/g100
 G100_LEVEL := $(TOP)_100
 G100_SOURCES := $(G100)/src
-G100_PATCHES := eco/first_error_rtl.patch eco/first_error_tb.patch
+G100_PATCHES := eco/first_error_rtl.patch eco/first_error_tb.patch grade/capture_port_rtl.patch
 INPUTS_g100_sources = Makefile $(G100_PATCHES) \
 	$(filter-out signoff/$(TOP)_power.toml,$(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort))
 COMMAND_g100_sources = cp -r Makefile $(ECO_COPIED) $(G100_SOURCES)/
@@ -671,12 +672,12 @@ $(G100_SOURCES)/patched: $(STAMPS)/g100_sources.sha256
 	done
 	touch $@
 
-# The 1.1 IHP reference, linked into the grade's build folder
-$(G100)/synth_ihp/$(TOP).v: eco-ihp
-	mkdir -p $(G100)
-	ln -sfn ../eco/synth_ihp $(G100)/synth_ihp
+G100_MAKE = $(MAKE) --no-print-directory -C $(G100_SOURCES) LEVEL=$(G100_LEVEL)
 
-G100_MAKE = $(MAKE) --no-print-directory -C $(G100_SOURCES) LEVEL=$(G100_LEVEL) -o build/synth_ihp/$(TOP).v
+# The grade's IHP reference, synthesized from the grade's RTL at 12.5 ns in its own folder
+.PHONY: g100-ihp
+g100-ihp: g100-sources
+	$(G100_MAKE) synth-ihp ihp-check
 
 g100-synth: g100-sources
 	$(G100_MAKE) synth
@@ -709,6 +710,9 @@ g100-handoff: g100-layout
 CI_TARGETS += g100-synth g100-equivalence g100-early-synth g100-place g100-layout-check g100-floorplan-case \
 	g100-early-place g100-equivalence-place
 
+# Rules of the grade's change: its ingress proof, its mutants and its IHP reference
+include $(sort $(wildcard grade/*.mk))
+
 # Sign-off of the grade writes where the copy's checks look for the sign-off report
 SIGNOFF_G100 = signoff run signoff/$(G100_LEVEL).toml -j 8 $(SIGNOFF_FLAGS) --out $(G100)/signoff/$(TOP)
 
@@ -727,7 +731,7 @@ g100-floorplan-case: g100-place
 # The project's checks of the grade: those of 1.0, the scan flush, the IHP hand-off and the abstract comparison
 G100_CHECKS = $(OWN_CHECKS) handoff-ihp floorplan-move-case
 
-g100-checks: g100-handoff $(G100)/synth_ihp/$(TOP).v
+g100-checks: g100-handoff g100-ihp
 	status=0; failed=""; \
 	for target in $(G100_CHECKS); do \
 	    echo "g100-checks: make $$target"; \
