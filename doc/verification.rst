@@ -812,3 +812,55 @@ which the first 1.1 patch left in place.
    * - Ring stop keeps the 1.0 decode of 0x100 to 0x102
      - ``first_error``
      - Reads of 0x103 answered with error 1
+
+Mutants of the 100 MHz grade
+============================
+
+The grade registers ``cap_valid`` in ``cap_valid_reg`` and copies
+``cap_ready_reg`` into ``cap_ready_last``. ``in_valid`` is the AND of the two,
+and ``in_data`` loads whenever ``cap_ready_reg`` is 1. Each mutant of that
+change is a patch of the grade's ``rtl/ingress.v`` in
+``tests/cases/capture_port_mutant_*.patch``, written in the form of the 1.1
+mutants. ``make g100-mutants`` runs them on copies of ``build/g100/src`` with
+the locked bench, in the same way as ``make eco-mutants``, and fails if any
+mutant survives. Each patch names the run in which its mutant ends the
+simulation soonest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Mutant
+     - Run
+     - Result
+   * - ``in_valid`` without the ``cap_ready_last`` term
+     - ``both_resets``
+     - Caught, results of chain 20 where chain 0 was due
+   * - ``in_valid`` without the ``cap_valid_reg`` term
+     - ``clear``
+     - Caught, wrong result words
+   * - ``in_valid`` with ``cap_ready_reg`` in place of ``cap_ready_last``
+     - ``core_reset``
+     - Caught, DISCARD_COUNT 1 where 200 was due
+   * - ``in_data`` loads on ``cap_ready_last``, a cycle late
+     - ``both_resets``
+     - Caught, chain 0's results sent under chain 20
+   * - ``in_data`` loads on ``cap_ready_last`` and ``cap_valid_reg``
+     - ``both_resets``
+     - Caught, results of chain 20 where chain 0 was due
+   * - ``cap_ready_last`` without reset
+     - ``core_reset``
+     - Survives every run of the bench
+
+In the last run of ``make g100-mutants`` five of the six mutants were caught,
+and the target failed on the survivor after 6 s. ``cap_ready_last`` without
+reset survives because the ingress gate passes edges while ``rst_n`` is low,
+so the flop takes the reset value of ``cap_ready_reg`` at the first edge of a
+core reset. A core reset lasts at least 32 ``clk`` cycles, and the bench
+judges no output until three edges have passed. The fault shows only if the
+gate is closed during reset.
+
+Changes that equal the grade at the ports are not mutants and are not in the
+set. ``cap_valid_reg`` loaded with ``cap_valid && cap_ready_reg`` gives the
+same ``in_valid``, and ``in_data`` loaded in every cycle or on ``cap_valid``
+holds the same word whenever ``in_valid`` is 1.
