@@ -813,6 +813,70 @@ which the first 1.1 patch left in place.
      - ``first_error``
      - Reads of 0x103 answered with error 1
 
+Capture-port change of the 100 MHz grade
+========================================
+
+The grade's ingress must behave exactly as the 1.1 ingress at its ports.
+``make g100-ingress-proof`` proves that every output of the two is equal in
+every cycle, for every input sequence from reset, with no bound on the number
+of cycles. The flow's equivalence checker proves a netlist against its RTL,
+not two versions of the RTL against each other over time, so this proof runs
+in SymbiYosys (``sby``) with the engine ``abc pdr`` in prove mode.
+
+The target copies ``rtl/ingress.v`` of ``build/eco/src`` and of
+``build/g100/src`` into ``build/g100/ingress_proof`` as the modules
+``ingress_release_1_1`` and ``ingress_grade``. The miter
+``grade/ingress_miter.sv`` drives both from the same free inputs and asserts
+that each of the 13 output ports is equal in both at every step. The proof
+rests on the following model:
+
+* ``clk`` is a free input and every one of its edges is modelled
+  (``multiclock on``), as is the asynchronous reset. ``rst_n`` is low in the
+  first step and free after it.
+* The kit's model of the gate cell ``sky130_fd_sc_hd__sdlclkp_1`` is a UDP,
+  which ``sby`` cannot read. The miter holds a model of its function: a
+  latch that is open while ``clk`` is low, followed by an AND.
+* The output registers without a reset (``capw_addr``, ``capw_data``,
+  ``buf0_chain``, ``buf1_chain``, ``error_burst_chain`` and
+  ``error_sample_chain``) are assumed to power up with the same value in both
+  copies. Every other register without a reset may start from any value,
+  chosen apart in each copy.
+
+``sby`` passes the option ``-l`` (anytime schedule) to pdr, whose time slices
+per output make each run take another path. The engine line of
+``grade/ingress_proof.sby`` adds a second ``-l``, which turns it off, so that
+the run repeats. The target stops the run after 900 s and fails unless
+``sby`` exits with 0 and reports PASS.
+
+``make g100-ingress-proof-case`` runs the same proof on a copy of the grade
+with ``tests/cases/capture_port_proof_bad.patch``, in which ``in_data`` loads
+on ``cap_ready_last``, a cycle late. It passes only if ``sby`` ends in FAIL
+with a counterexample on an output, and it fails on a pass, an error or an
+undecided run. Both targets were run twice on one process, with the same
+frames and steps each time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Target
+     - Result
+     - Run time
+   * - ``g100-ingress-proof``
+     - PASS, pdr converged at frame 38
+     - 14 s
+   * - ``g100-ingress-proof-case``
+     - FAIL, ``buf0_chain`` and ``capw_addr`` differ after seven rising
+       edges of ``clk`` (step 14 of the trace)
+     - 3 s
+
+The proof also rejects each of the six patches
+``tests/cases/capture_port_mutant_*.patch``, each run once as the bad copy
+(``make g100-ingress-proof-case INGRESS_PROOF_BAD=<patch>``). That includes
+``cap_ready_last`` without reset, which the bench lets pass. The proof does
+not require a clock edge while ``rst_n`` is low, so ``idle`` differs in the
+first step.
+
 Mutants of the 100 MHz grade
 ============================
 
