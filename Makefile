@@ -724,6 +724,12 @@ g100-signoff: g100-synth g100-handoff
 g100-abstract-compare: $(G100)/handoff/$(TOP).lef $(ECO)/handoff/$(TOP).lef
 	$(G100_MAKE) abstract-compare abstract-compare-case ABSTRACT_REFERENCE=build/../eco/handoff/$(TOP).lef
 
+# Every capture-port path at ss and ff, on the routed layout and again after the ECO stage
+.PHONY: g100-capture-paths
+g100-capture-paths: g100-layout
+	$(G100_MAKE) capture-paths CAPTURE_PATHS_STAGE=route
+	$(G100_MAKE) capture-paths CAPTURE_PATHS_STAGE=final
+
 # The grade's floorplan check on a copy of its placed layout with one south-row macro moved, which must fail
 g100-floorplan-case: g100-place
 	$(G100_MAKE) floorplan-move-case

@@ -58,6 +58,13 @@ read_modes {ss ff}
 free_scan_enable
 estimate_parasitics -placement
 
+# Delay the capture inputs by the capture-port step, ahead of repair
+if {[llength $capture_hold_ports] > 0} {
+    source flow/capture_port.tcl
+    hold_capture_inputs cts
+    estimate_parasitics -placement
+}
+
 # Repair at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -77,6 +77,12 @@ if {$setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0} {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
 
+    # Delay the capture inputs by the capture-port step, ahead of repair
+    if {[llength $capture_hold_ports] > 0} {
+        source flow/capture_port.tcl
+        hold_capture_inputs eco
+    }
+
     # Repair on the extracted wires
     if {$electrical > 0} {
         repair_design

@@ -70,6 +70,12 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $held_ports input port nets held on their buffers"
 
+# Put the output registers that the level names at their pins
+if {[llength $pin_registers] > 0} {
+    source flow/capture_port.tcl
+    place_pin_registers
+}
+
 # Give every tie load its own tie cell
 foreach tie $tie_cells {
     repair_tie_fanout $tie

@@ -128,6 +128,16 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd
 # Capture registers of the west port, and the buffers that clock them after the tree's mean (none at 80 MHz)
 set capture_registers {u_ingress.in_data* u_ingress.in_valid*}
 set capture_clock_buffers {}
+
+# Capture inputs whose hold delay comes from the capture-port step alone, not from repair (none at 80 MHz)
+set capture_hold_ports {}
+set capture_hold_buffer sky130_fd_sc_hd__buf_1
+set capture_hold_margin 0.02
+
+# Outputs and their registers, placed at the pin on a strong driver (none at 80 MHz)
+set pin_registers {}
+set pin_register_buffer sky130_fd_sc_hd__buf_8
+set pin_register_fanout_buffer sky130_fd_sc_hd__buf_4
 set sram_clock_window 0.3
 set max_skew 0.25
 set setup_margin 0.05

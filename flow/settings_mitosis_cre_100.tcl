@@ -1,11 +1,16 @@
 # Layout settings of the 100 MHz grade
 
-# Clock the capture port's registers about 0.1 ns after the tree's mean at ss
-# One clkbuf_16 in front of the 29 in_data registers (and one in front of in_valid). A clkbuf_8 gave their clock
-# pins 153 ps of slew at tt, over the 150 ps limit (run g09). A later clock gains setup on the cap_valid enable
-# at ss but takes the same from hold at ff, where the enable and cap_data then need delay that setup at ss
-# cannot spare (runs g04 to g07).
-set capture_clock_buffers {sky130_fd_sc_hd__clkbuf_16}
+# Capture registers of the grade's ingress, where cap_valid has a flop of its own
+set capture_registers {u_ingress.in_data* u_ingress.cap_valid_reg*}
+
+# Clock the capture registers from their leaves, at the tree's mean
+set capture_clock_buffers {}
+
+# Delay the capture inputs by the capture-port step alone
+set capture_hold_ports {cap_valid cap_data*}
+
+# Drive cap_ready from a strong register at its pin
+set pin_registers {cap_ready u_ingress.cap_ready_reg*}
 
 # Take the pins of release 1.1 exactly, so that a top can swap the grade in
 set pin_list flow/pins_mitosis_cre_100.txt

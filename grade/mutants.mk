@@ -1,7 +1,9 @@
 # Mutants of the grade's capture port
 
 # Each named run must first pass on the grade's unchanged copy. A mutant counts as caught only when its run ends in
-# BENCH FAIL with the miss that its patch names. A survivor is kept in the set and fails the target.
+# BENCH FAIL with the miss that its patch names. A survivor is kept in the set and fails the target. A mutant that
+# the locked bench cannot tell apart names the run 'proof': the ingress proof must then fail it with a
+# counterexample on the output that its patch names.
 .PHONY: g100-mutants
 CI_TARGETS += g100-mutants
 
@@ -22,6 +24,12 @@ g100-mutants: g100-sources
 	sed -n 's/^Run: //p' $(G100_MUTANTS) | sort -u > $(G100_MUTANT_WORK)/runs.txt
 	@started=$$(date +%s); \
 	while read -r run; do \
+	    if [ "$$run" = proof ]; then \
+	        echo "g100-mutants: the ingress proof on the unchanged RTL"; \
+	        $(MAKE) --no-print-directory g100-ingress-proof > $(G100_MUTANT_WORK)/unchanged/proof.log 2>&1 \
+	            || { echo "g100-mutants: the proof fails without a mutant (see $(G100_MUTANT_WORK)/unchanged/proof.log)"; exit 1; }; \
+	        continue; \
+	    fi; \
 	    log=$(G100_MUTANT_WORK)/unchanged/$$(echo "$$run" | tr -c 'a-z0-9\n' '_').log; \
 	    echo "g100-mutants: $$run on the unchanged RTL"; \
 	    if ! timeout 600 $(call simulate,$$run,$(G100_MUTANT_WORK)/unchanged/files.f) > $$log 2>&1 < /dev/null \
@@ -40,7 +48,17 @@ g100-mutants: g100-sources
 	    grep -qx "$$work/rtl/ingress.v" $$work/files.f \
 	        || { echo "g100-mutants: $$work/files.f does not read the patched ingress"; exit 1; }; \
 	    echo "g100-mutants: $$name, $$run"; \
-	    if timeout 600 $(call simulate,$$run,$$work/files.f) > $$work/sim.log 2>&1 < /dev/null; then \
+	    if [ "$$run" = proof ]; then \
+	        if ! $(MAKE) --no-print-directory g100-ingress-proof-case INGRESS_PROOF_BAD=$$patch \
+	            INGRESS_PROOF_CASE=$$work/proof > $$work/proof.log 2>&1; then \
+	            echo "g100-mutants: $$name SURVIVED the proof or ended undecided (see $$work/proof.log)"; status=1; \
+	            survivors="$$survivors $$name"; \
+	        elif ! grep -q "failed assertion ingress_miter\.$$expect" $$work/proof/sby.log; then \
+	            echo "g100-mutants: $$name failed the proof without the miss '$$expect' (see $$work/proof/sby.log)"; status=1; \
+	        else \
+	            echo "g100-mutants: $$name caught by the proof with '$$expect'"; caught=$$((caught + 1)); \
+	        fi; \
+	    elif timeout 600 $(call simulate,$$run,$$work/files.f) > $$work/sim.log 2>&1 < /dev/null; then \
 	        echo "g100-mutants: $$name SURVIVED $$run"; status=1; survivors="$$survivors $$name"; \
 	    elif ! grep -q '^BENCH FAIL' $$work/sim.log; then \
 	        echo "g100-mutants: $$name ended without a bench verdict (see $$work/sim.log)"; status=1; \

@@ -47,9 +47,12 @@ proc path_cells {path_end} {
         set start_cell [get_full_name [get_cells -of_objects $start]]
     }
     set cells {}
+    set masters {}
     set rams {}
     set buffers 0
-    foreach point [get_property $path_end points] {
+    set points [get_property $path_end points]
+    set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+    foreach point $points {
         set pin [get_property $point pin]
         if {[get_property $pin is_port]} {
             continue
@@ -64,11 +67,12 @@ proc path_cells {path_end} {
             continue
         }
         lappend cells $name
+        lappend masters [regsub {^sky130_fd_sc_hd__} $master {}]
         if {[regexp {__(clk)?(buf|inv|dlygate|dlymetal|clkdlybuf)} $master]} {
             incr buffers
         }
     }
-    return [list [llength $cells] $buffers [lsort -unique $rams]]
+    return [list [llength $cells] $buffers [lsort -unique $rams] $data $masters]
 }
 
 # Give a path's clock share: the launch clock's latency at the launch register (or at the port's reference
@@ -155,10 +159,10 @@ foreach entry [lsort -real -index 0 $ends] {
         continue
     }
     lappend seen [get_full_name $endpoint]
-    lassign [path_cells $path_end] depth buffers rams
+    lassign [path_cells $path_end] depth buffers rams data masters
     set through [expr {[llength $rams] > 0 ? "yes, estimate ([join $rams {, }])" : "no"}]
     lappend rows [list [get_full_name [get_property $path_end startpoint]] $endpoint $slack $depth $buffers $through \
-        [clock_share $delay $endpoint]]
+        [clock_share $delay $endpoint] $data $masters]
     if {[llength $rows] == $path_count} {
         break
     }
@@ -212,15 +216,21 @@ foreach entry [lsort -real -index 1 [lmap {unit figures} $units {list $unit [lin
     puts [format "worst_paths: failing %-40s %9.3f %6d" {*}$entry]
 }
 puts $channel "# clock_ns: launch clock latency less capture's, less the reconvergence credit (turned round for hold; - under a delay limit that ignores latency); ocv_ns: slack"
-puts $channel "# lost to the 5 % derates on cells and wires"
-puts $channel [format "%-3s %-52s %-56s %9s %5s %7s %8s %7s  %s" # startpoint endpoint slack_ns depth buf_inv clock_ns \
-    ocv_ns through_sram]
+puts $channel "# lost to the 5 % derates on cells and wires; data_ns: arrival at the endpoint less that at the startpoint"
+if {$ports ne ""} {
+    puts $channel "# cells: the path's cells after the port or the launch register"
+}
+puts $channel [format "%-3s %-52s %-56s %9s %5s %7s %8s %7s %7s  %s" # startpoint endpoint slack_ns depth buf_inv clock_ns \
+    ocv_ns data_ns [expr {$ports eq "" ? "through_sram" : "through_sram cells"}]]
 set index 0
 foreach row $rows share $shares {
     incr index
-    lassign $row start endpoint slack depth buffers through clock
-    set line [format "%-3d %-52s %-56s %9.3f %5d %7d %8s %7.3f  %s" $index $start [get_full_name $endpoint] $slack \
-        $depth $buffers $clock $share $through]
+    lassign $row start endpoint slack depth buffers through clock data masters
+    set line [format "%-3d %-52s %-56s %9.3f %5d %7d %8s %7.3f %7.3f  %s" $index $start [get_full_name $endpoint] $slack \
+        $depth $buffers $clock $share $data $through]
+    if {$ports ne ""} {
+        append line " [join $masters ,]"
+    }
     puts $channel $line
     puts "worst_paths: $line"
 }

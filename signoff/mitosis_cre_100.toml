@@ -15,7 +15,7 @@ sdc = ["constraints/mitosis_cre_100_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/mitosis_cre_shift.sdc"]
+sdc = ["constraints/mitosis_cre_100_shift.sdc"]
 
 # Scan ports: the project's own budgets, 40 % of the 50 ns shift period outside the block
 [[timing.port]]

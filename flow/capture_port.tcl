@@ -1,0 +1,149 @@
+# Capture-port hold step
+
+# Give the nets from a capture input's port buffer to its register
+proc capture_input_nets {port} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        for {set depth 0} {$depth < 4} {incr depth} {
+            set output ""
+            foreach pin [$inst getITerms] {
+                if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                    set output [$pin getNet]
+                }
+            }
+            if {$output eq "" || [$inst findITerm CLK] ne "NULL"} {
+                break
+            }
+            lappend nets $output
+            set next ""
+            foreach load [$output getITerms] {
+                if {[$load isInputSignal]} {
+                    set next [$load getInst]
+                }
+            }
+            if {$next eq ""} {
+                break
+            }
+            set inst $next
+        }
+    }
+    return $nets
+}
+
+# Give the worst hold slack at ff from a capture input
+proc capture_hold_slack {port} {
+    set paths [find_timing_paths -path_delay min -corner ff -from [get_ports $port] -group_path_count 1 \
+        -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+        error "capture port: no hold path from $port at ff"
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+# Delay the capture inputs short of hold, one buffer each, and hold their nets from repair
+# The flow's hold repair would pad these ends to its own margin, which costs the ss setup of the same path
+# about 2.5 times over. Each input gets one small buffer next to its port buffer where the ff hold slack is
+# under the margin, and never a second one.
+proc hold_capture_inputs {stage} {
+    set block [ord::get_db_block]
+    set ports {}
+    foreach pattern $::capture_hold_ports {
+        foreach port [get_ports $pattern] {
+            lappend ports [get_full_name $port]
+        }
+    }
+    set inserted 0
+    set held 0
+    foreach port [lsort -dictionary $ports] {
+        set name [string map {[ _ ] {}} $port]_hold
+        set slack [capture_hold_slack $port]
+        if {$slack < $::capture_hold_margin && [$block findInst $name] eq "NULL"} {
+            set first [lindex [capture_input_nets $port] 0]
+            set driver [[$first getFirstOutput] getInst]
+            lassign [$driver getLocation] x y
+            set dbu [$block getDbUnitsPerMicron]
+            insert_buffer -net [get_nets [$first getName]] -buffer_cell $::capture_hold_buffer \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name $name -net_name $name
+            incr inserted
+            puts [format "%s: %s hold slack %.3f ns at ff, one %s added" $stage $port $slack $::capture_hold_buffer]
+        }
+        foreach net [capture_input_nets $port] {
+            $net setDoNotTouch 1
+            incr held
+        }
+    }
+    puts "$stage: [llength $ports] capture inputs, $inserted hold buffers added, $held nets held from repair"
+    return $inserted
+}
+
+# Put each output's register at its pin, driving the port buffer alone, and one buffer for its other loads
+# Placement rebuffers the register's net with the loads inside the block, so the port buffer is joined to the
+# register's output again here, and the chain left without loads is taken out.
+proc place_pin_registers {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    dict for {port pattern} $::pin_registers {
+        set bterm [$block findBTerm $port]
+        set port_buffer [[[$bterm getNet] getFirstOutput] getInst]
+        set register [sta::sta_to_db_inst [get_cells $pattern]]
+        set register_net [[$register findITerm Q] getNet]
+
+        # Join the port buffer to the register
+        set input [$port_buffer findITerm A]
+        set old_net [$input getNet]
+        $input disconnect
+        $input connect $register_net
+        set removed 0
+        while {$old_net ne $register_net && [llength [$old_net getBTerms]] == 0} {
+            set loads [lmap iterm [$old_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            set driver [[$old_net getFirstOutput] getInst]
+            if {[llength $loads] > 0 || ![regexp {__(buf|inv|clkbuf|clkinv)_} [[$driver getMaster] getName]]} {
+                break
+            }
+            set next_net [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $old_net
+            incr removed
+            set old_net $next_net
+        }
+
+        # Move the register's other loads behind a buffer of their own
+        set buffer_name [$port_buffer getName]
+        set loads {}
+        foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $buffer_name/A]] -filter "direction == input"] {
+            if {[get_full_name $pin] ne "$buffer_name/A"} {
+                lappend loads $pin
+            }
+        }
+        set fanout_buffer [insert_buffer -load_pins $loads -buffer_cell $::pin_register_fanout_buffer \
+            -buffer_name ${port}_fanout -net_name ${port}_fanout]
+
+        # Take the strong cells
+        set register_master [regsub {_[0-9]+$} [[$register getMaster] getName] _4]
+        $register swapMaster [$db findMaster $register_master]
+        $port_buffer swapMaster [$db findMaster $::pin_register_buffer]
+
+        # Place the cells in a row inward from the pin
+        set box [$bterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set step 0
+        foreach inst [list $port_buffer $register [sta::sta_to_db_inst $fanout_buffer]] {
+            incr step [expr {8 * $dbu}]
+            set x [expr {min(max($pin_x, [$core xMin] + $step), [$core xMax] - $step)}]
+            set y [expr {min(max($pin_y, [$core yMin] + $step), [$core yMax] - $step)}]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+        }
+        puts "place: $port driven by [$register getName] ($register_master) through $::pin_register_buffer at its pin,\
+            [llength $loads] other loads behind $::pin_register_fanout_buffer, $removed cells of the old chain removed"
+    }
+}
