@@ -4,7 +4,7 @@
 LAYOUT_THREADS := 8
 LAYOUT_NETLIST ?= $(BUILD)/synth/$(TOP).v
 LAYOUT_SDC := $(FUNC_SDC)
-LAYOUT_SHIFT_SDC := constraints/$(TOP)_shift.sdc
+LAYOUT_SHIFT_SDC := $(firstword $(wildcard constraints/$(LEVEL)_shift.sdc) constraints/$(TOP)_shift.sdc)
 LAYOUT_SETTINGS := flow/settings.tcl $(LEVEL_SETTINGS)
 LAYOUT_LEF := $(BUILD)/lef
 LAYOUT_SPEF_SS ?=
@@ -27,7 +27,7 @@ endef
 SRAM_CELLS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LEFS := $(SRAM_CELLS:%=$(LAYOUT_LEF)/%.lef)
 
-.PHONY: floorplan scan pdn place cts groute route final layout layout-check layout-check-case floorplan-move-case \
+.PHONY: floorplan scan pdn place cts groute route final layout capture-paths layout-check layout-check-case floorplan-move-case \
 	layout-picture layout-pictures clock-report worst-paths
 
 floorplan: $(BUILD)/floorplan/$(TOP).odb
@@ -154,6 +154,16 @@ worst-paths: $(BUILD)/final/$(TOP).odb
 	        PATHS_MODE=$$mode PATHS_CORNER=$$corner $(LAYOUT_ENV) laypnr -threads $(PATHS_THREADS) -no_splash -exit \
 	            -log $(BUILD)/final/worst_paths_$${mode}_$$corner.log scripts/worst_paths.tcl || exit 1; \
 	    done; \
+	done
+
+# Every capture-port path, setup at ss and hold at ff, on a stage's layout with that stage's wires
+CAPTURE_PATHS_STAGE ?= final
+capture-paths: $(BUILD)/$(CAPTURE_PATHS_STAGE)/$(TOP).odb
+	for corner in ss ff; do \
+	    PATHS_MODE=func PATHS_CORNER=$$corner PATHS_PORTS='cap_*' PATHS_LAYOUT=$< \
+	        PATHS_REPORT=$(BUILD)/$(CAPTURE_PATHS_STAGE)/capture_paths_$$corner.rpt $(LAYOUT_ENV) \
+	        laypnr -threads $(PATHS_THREADS) -no_splash -exit \
+	        -log $(BUILD)/$(CAPTURE_PATHS_STAGE)/capture_paths_$$corner.log scripts/worst_paths.tcl || exit 1; \
 	done
 
 # Picture of a stage, from its DEF
