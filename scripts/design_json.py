@@ -68,3 +68,12 @@ for clock in design["clocks"]:
         clock["period_ns"] = 10.0
         clock["target_ns"] = 10.0
 write(f"designs/{TOP}_100.json", design)
+
+# Derive the grade's IHP reference from the 1.1 one, with the grade's sources and the IHP clock of 12.5 ns
+with open(f"designs/{TOP}_ihp_eco.json") as handle:
+    design = json.load(handle)
+design["files"] = [path.replace(ECO_SOURCES, GRADE_SOURCES) for path in design["files"]]
+design["bench"]["files"] = [path.replace(ECO_SOURCES, GRADE_SOURCES) for path in design["bench"]["files"]]
+design["model"] = design["model"].replace(ECO_SOURCES, GRADE_SOURCES)
+design["flow"]["sdc"] = [path.replace(ECO_SOURCES, GRADE_SOURCES) for path in design["flow"]["sdc"]]
+write(f"designs/{TOP}_100_ihp.json", design)
