@@ -407,8 +407,19 @@ written from the grade's layout:
 - SDC for each mode at ss and ff, and the model SDC
 - Liberty models at ss, tt and ff
 
-The IHP reference netlist is that of release 1.1, because the RTL is the
-same.
+The grade has an IHP reference netlist of its own, because its RTL differs
+from release 1.1 in the ingress, where ``cap_valid`` and ``cap_ready`` are
+registered apart and ``in_valid`` is their AND. Its netlist therefore differs
+from the 1.1 IHP netlist in the ingress. Like the 1.1 reference, it is
+synthesized for slow_1p08V_125C with ``clk`` at 12.5 ns and is not timed at
+10 ns. ``make g100-ihp`` builds it in ``build/g100/synth_ihp`` and fails if
+the netlist holds a sky130 cell or misses setup at 80 MHz (+1.284 ns after
+synthesis). ``make g100-ihp-checks`` runs its function and logic sign-off and
+its early check with ``signoff/mitosis_cre_100_ihp.toml``. The grade's result
+streams report compares the grade's final netlist with this netlist, and
+``make g100-streams-release-1-1`` compares it with the 1.1 IHP netlist as
+well, so that you can see that the change leaves the result streams as they
+were at release 1.1.
 
 ``make g100-abstract-compare`` compares the grade's LEF with the 1.1 LEF
 (size, and every pin's name, direction, layer and shapes) and fails on a bad
