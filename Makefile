@@ -474,6 +474,7 @@ signoff: designs final handoff signoff/$(TOP)_power.toml $(BUILD)/synth_ihp/$(TO
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) g100-signoff || status=1; \
 	$(MAKE) g100-checks || status=1; \
+	$(MAKE) g100-ihp-checks || status=1; \
 	exit $$status
 
 ci:
@@ -734,7 +735,8 @@ g100-capture-paths: g100-layout
 g100-floorplan-case: g100-place
 	$(G100_MAKE) floorplan-move-case
 
-# The project's checks of the grade: those of 1.0, the scan flush, the IHP hand-off and the abstract comparison
+# The project's checks of the grade: those of 1.0, the scan flush, the IHP hand-off against its own reference and
+# the 1.1 reference, the abstract comparison and the capture-port paths
 G100_CHECKS = $(OWN_CHECKS) handoff-ihp floorplan-move-case
 
 g100-checks: g100-handoff g100-ihp
@@ -747,6 +749,8 @@ g100-checks: g100-handoff g100-ihp
 	$(G100_MAKE) scan-shift-check scan-shift-check-case SCAN_DIR=build/final \
 	    || { status=1; failed="$$failed scan-shift-check"; }; \
 	$(MAKE) g100-abstract-compare || { status=1; failed="$$failed g100-abstract-compare"; }; \
+	$(MAKE) g100-streams-release-1-1 || { status=1; failed="$$failed g100-streams-release-1-1"; }; \
+	$(MAKE) g100-capture-paths || { status=1; failed="$$failed g100-capture-paths"; }; \
 	[ -z "$$failed" ] || echo "g100-checks: failed:$$failed"; \
 	exit $$status
 
