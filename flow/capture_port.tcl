@@ -45,10 +45,10 @@ proc capture_hold_slack {port} {
     return [get_property [lindex $paths 0] slack]
 }
 
-# Delay the capture inputs short of hold, one buffer each, and hold their nets from repair
+# Delay the capture inputs short of hold, one buffer each, and hold their nets and cells from repair
 # The flow's hold repair would pad these ends to its own margin, which costs the ss setup of the same path
-# about 2.5 times over. Each input gets one small buffer next to its port buffer where the ff hold slack is
-# under the margin, and never a second one.
+# about 2.5 times over. Each input gets one small buffer after its port buffer where the ff hold slack is under
+# the margin, and never a second one.
 proc hold_capture_inputs {stage} {
     set block [ord::get_db_block]
     set ports {}
@@ -62,23 +62,32 @@ proc hold_capture_inputs {stage} {
     foreach port [lsort -dictionary $ports] {
         set name [string map {[ _ ] {}} $port]_hold
         set slack [capture_hold_slack $port]
-        if {$slack < $::capture_hold_margin && [$block findInst $name] eq "NULL"} {
+        # The buffer's name gets a number appended, so look for it by prefix
+        if {$slack < $::capture_hold_margin && [llength [get_cells -quiet ${name}*]] == 0} {
+            # Place it at the net's load, so that the port buffer, not the small buffer, drives the wire
             set first [lindex [capture_input_nets $port] 0]
-            set driver [[$first getFirstOutput] getInst]
-            lassign [$driver getLocation] x y
+            set load ""
+            foreach iterm [$first getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set load [$iterm getInst]
+                }
+            }
+            lassign [$load getLocation] x y
             set dbu [$block getDbUnitsPerMicron]
-            insert_buffer -net [get_nets [$first getName]] -buffer_cell $::capture_hold_buffer \
+            set buffer [insert_buffer -net [get_nets [$first getName]] -buffer_cell $::capture_hold_buffer \
                 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name $name -net_name $name
+                -buffer_name $name -net_name $name]
+            [sta::sta_to_db_inst $buffer] setDoNotTouch 1
             incr inserted
             puts [format "%s: %s hold slack %.3f ns at ff, one %s added" $stage $port $slack $::capture_hold_buffer]
         }
         foreach net [capture_input_nets $port] {
             $net setDoNotTouch 1
+            [[$net getFirstOutput] getInst] setDoNotTouch 1
             incr held
         }
     }
-    puts "$stage: [llength $ports] capture inputs, $inserted hold buffers added, $held nets held from repair"
+    puts "$stage: [llength $ports] capture inputs, $inserted hold buffers added, $held nets and their drivers held from repair"
     return $inserted
 }
 
@@ -126,10 +135,17 @@ proc place_pin_registers {} {
         set fanout_buffer [insert_buffer -load_pins $loads -buffer_cell $::pin_register_fanout_buffer \
             -buffer_name ${port}_fanout -net_name ${port}_fanout]
 
-        # Take the strong cells
-        set register_master [regsub {_[0-9]+$} [[$register getMaster] getName] _4]
+        # Take the fast register and the strong port buffer
+        set register_master [regsub {_[0-9]+$} [[$register getMaster] getName] _$::pin_register_drive]
         $register swapMaster [$db findMaster $register_master]
         $port_buffer swapMaster [$db findMaster $::pin_register_buffer]
+
+        # Keep both cells and their net from repair
+        # Hold repair would shrink them back to the weakest cells to pad the output's hold at ff, which the
+        # output's setup at ss pays for about 2.5 times over.
+        $register setDoNotTouch 1
+        $port_buffer setDoNotTouch 1
+        $register_net setDoNotTouch 1
 
         # Place the cells in a row inward from the pin
         set box [$bterm getBBox]

@@ -137,6 +137,9 @@ set capture_hold_margin 0.02
 # Outputs and their registers, placed at the pin on a strong driver (none at 80 MHz)
 set pin_registers {}
 set pin_register_buffer sky130_fd_sc_hd__buf_8
+# The register's smallest drive is its fastest into the port buffer alone: at ss an sdfrtp_1 with a buf_8 gave
+# 0.158 ns of slack on cap_ready, an sdfrtp_2 0.128 ns and an sdfrtp_4 -0.032 ns (run g13)
+set pin_register_drive 1
 set pin_register_fanout_buffer sky130_fd_sc_hd__buf_4
 set sram_clock_window 0.3
 set max_skew 0.25
