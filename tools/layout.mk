@@ -67,14 +67,14 @@ $(BUILD)/pdn/$(TOP).odb: $(STAMPS)/pdn.sha256
 	$(call run_layout_stage,pdn)
 
 # Placement, scan stitch and the checks of constraints, macros and supplies
-INPUTS_place = $(BUILD)/pdn/$(TOP).odb $(CONSTRAINTS) flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_SETTINGS)
+INPUTS_place = $(BUILD)/pdn/$(TOP).odb $(CONSTRAINTS) flow/place.tcl flow/scan_stitch.tcl flow/capture_port.tcl $(LAYOUT_SETTINGS)
 COMMAND_place = $(call layout_stage,place,flow/place.tcl)
 
 $(BUILD)/place/$(TOP).odb: $(STAMPS)/place.sha256
 	$(call run_layout_stage,place)
 
 # Clock trees and timing repair at both corners
-INPUTS_cts = $(BUILD)/place/$(TOP).odb $(CONSTRAINTS) flow/cts.tcl $(LAYOUT_SETTINGS)
+INPUTS_cts = $(BUILD)/place/$(TOP).odb $(CONSTRAINTS) flow/cts.tcl flow/capture_port.tcl $(LAYOUT_SETTINGS)
 COMMAND_cts = $(call layout_stage,cts,flow/cts.tcl)
 
 $(BUILD)/cts/$(TOP).odb: $(STAMPS)/cts.sha256
@@ -96,7 +96,7 @@ $(BUILD)/route/$(TOP).odb: $(STAMPS)/route.sha256
 	$(call run_layout_stage,route)
 
 # Timing ECO on extracted wires, written as the final layout
-INPUTS_final = $(BUILD)/route/$(TOP).odb $(CONSTRAINTS) $(LAYOUT_SPEF_SS) $(LAYOUT_SPEF_FF) flow/eco.tcl $(LAYOUT_SETTINGS)
+INPUTS_final = $(BUILD)/route/$(TOP).odb $(CONSTRAINTS) $(LAYOUT_SPEF_SS) $(LAYOUT_SPEF_FF) flow/eco.tcl flow/capture_port.tcl $(LAYOUT_SETTINGS)
 COMMAND_final = $(call layout_stage,final,flow/eco.tcl)
 
 $(BUILD)/final/$(TOP).odb: $(STAMPS)/final.sha256
