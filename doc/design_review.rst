@@ -207,3 +207,83 @@ with the grade's constraints, and its figures are on the flow's own wires.
      - The grade's floorplan check in CI, which holds the channel widths and
        fails on a case that moves ``u_cap_mem0`` 50 um east (south row
        channel of 9.80 um)
+
+Release 1.3
+===========
+
+Findings G4 to G8 concern the capture port of the 100 MHz grade, which
+release 1.2 left 0.123 ns short at ss (run s16). G4 is an error of the 1.2
+plan that runs g02 to g10 showed. The fixes change the grade's RTL at the
+ingress alone and add a capture-port step to the layout, as the
+*Mitosis-CRE specification* describes (sections Timing budgets and Release 1.3
+grade). The limits are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G4
+     - High
+     - The 1.2 plan judged the capture port closable by layout. It left out
+       the 5 % derates on the clock paths of the reference register and the
+       capture registers, which share only the root of a 3.9 ns tree (about
+       0.37 ns at ss and 0.15 ns at ff with no reconvergence credit), and
+       the 0 ns minimum input delay. Ten runs left the port 0.11 to 0.21 ns
+       short in setup or hold.
+     - In the grade's RTL each capture input reaches one flop, and the
+       ``in_data`` load enable is ``cap_ready_reg``, a flop inside the block.
+     - The grade's sign-off (setup/func/ss and hold/func/ff) with no capture
+       endpoint failing, and ``make g100-capture-paths``, which gives each
+       port path's clock and OCV share (runs g11 to g15, s18, s19)
+   * - G5
+     - High
+     - Without the enable each ``cap_data`` path is the port driver, a
+       buffer, the load mux and the flop. The flow's hold repair pads every
+       end to 0.15 ns at ff, which costs about 0.37 ns at ss, twice the
+       window. Run g11 shows it: two hold buffers on every ``cap_data``
+       path and -0.072 ns of setup at ss.
+     - The capture-port step of the layout: no repair touches the 30 capture
+       paths, and an input whose hold slack at ff is under 0.02 ns gets one
+       buf_1 between its port buffer and its load, once. Each capture input
+       has an ss and an ff budget in the specification.
+     - ``make g100-capture-paths``: one row for each capture input at ss and
+       at ff, with its delay and cells, on the routed layout and after the
+       ECO stage (runs g15 and s18)
+   * - G6
+     - Medium
+     - ``in_valid`` has an asynchronous reset, so its scan flop (sdfrtp)
+       needs about 0.65 ns of setup at ss. With the AND gate in front of it,
+       ``cap_valid`` misses by about 0.13 ns.
+     - ``cap_valid`` is registered in a plain flop (``cap_valid_reg``) and
+       ANDed after it with ``cap_ready_last``, a registered copy of
+       ``cap_ready_reg`` that keeps the reset. No clock offset is needed.
+     - The ``cap_valid`` row of the capture-path report at ss and ff, the
+       bench's core_reset and both_resets runs and the four-state reset
+       check on the final netlist (run s18)
+   * - G7
+     - High
+     - The 1.1 copy applied every patch in ``eco/``, so a grade patch put
+       there would also change 1.1, whose hand-made ECO layout would then no
+       longer match its RTL. The grade's IHP folder was a link to the 1.1
+       IHP folder, which a grade IHP synthesis would overwrite.
+     - The 1.1 copy names its three patches. The grade's patch lies in
+       ``grade/``. The grade's IHP reference has its own folder and
+       sign-off configuration, and its streams are compared with both IHP
+       netlists.
+     - The release run s19: the 1.1 synthesized, final and IHP netlists and
+       final DEF byte for byte against the build of run s17, and 1.1 passing
+       with the figures of run s13
+   * - G8
+     - Medium
+     - A clock gate of its own for the ``in_data`` flops would put them
+       about 0.6 ns after the mean, beyond the 300 ps port-register skew
+       limit, with clock-pin slew over the limit.
+     - Not taken: the ``in_data`` flops keep a load mux with an internal
+       select, on the unit's gated clock.
+     - The sign-off's clocks group (port skew, clock-pin slew at tt) and the
+       clock-gating check of the ingress (runs s18 and s19)

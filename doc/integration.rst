@@ -332,20 +332,22 @@ the final netlist in the simulator.
 The 100 MHz grade
 =================
 
-Release 1.2 adds the 100 MHz grade, level ``mitosis_cre_100``. It has the
-function of release 1.1 and the same ports, pins, pin order and outline, and
-it is implemented anew from synthesis at 10 ns (*Mitosis-CRE specification*,
-section Release 1.2 grade). ``make g100-handoff`` writes its views to
-``build/g100/handoff`` from the layout of run g10.
+Release 1.2 added the 100 MHz grade, level ``mitosis_cre_100``, with the
+function of release 1.1 and the same ports, pins, pin order and outline,
+implemented anew from synthesis at 10 ns. Release 1.2 did not sign it off,
+because its capture port missed setup at ss by 0.123 ns (run s16). Release
+1.3 changes the grade's ingress so that every capture input reaches one flop,
+rebuilds the grade from synthesis, and signs it off (*Mitosis-CRE
+specification*, sections Timing budgets and Release 1.3 grade). Use the
+release 1.3 views. The 1.2 grade stays at its release commit and is replaced.
 
-The grade is not signed off. Its capture port misses setup at ss by 0.123 ns
-on 30 endpoints from ``cap_valid`` to the ``in_data`` registers, with hold at
-ff at +0.032 ns and the rest of the block met (whole sign-off run s16, SIGNOFF
-OPEN with only that item open). The capture window at 10 ns is too small for the
-present RTL, and the miss closes only with an RTL change that registers
-``cap_valid`` ahead of the ``in_data`` enable, which release 1.2 does not
-contain. A top that runs the grade at 100 MHz must accept this miss or wait
-for that change. At 80 MHz, release 1.1 stays the release to use.
+The capture port behaves exactly as in release 1.1 at its pins, cycle for
+cycle, so nothing at your front-end changes. Inside the block the grade's
+netlist differs from 1.1 in the ingress (``cap_valid_reg`` and
+``cap_ready_last`` in place of the ``in_valid`` flop, ``in_data`` loaded on
+``cap_ready_reg``), and so does its IHP reference netlist. ``make
+g100-handoff`` writes its views to ``build/g100/handoff``. At 80 MHz, release
+1.1 stays the release to use.
 
 Changes at your top
 -------------------

@@ -203,6 +203,10 @@ allowed. cap_ready may fall while cap_valid is 1, and no transfer happens then.
 cap_ready is 0 while the core is in reset and while the engine is stopped. While
 the engine runs it is 1 unless both capture buffers are busy.
 
+The 100 MHz grade registers the capture inputs differently inside the block
+from release 1.3 on, and its capture port behaves exactly as described here:
+the same transfers, the same cap_ready sequence, cycle for cycle.
+
 Framing
 -------
 

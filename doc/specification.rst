@@ -847,13 +847,12 @@ sits.
 The 100 MHz grade builds its tree with the same settings as 1.0. A shorter
 tree would gain little, because the worst core paths pay 0.03 to 0.13 ns of
 clock (run g01), and it would put the clock-pin slew, the SRAM clock balance
-and hold at ff at risk. The one change is at the capture port. After the tree
-is built, a sky130_fd_sc_hd__clkbuf_16 is inserted on each leaf that feeds
-the capture registers (the 29 ``in_data`` registers and ``in_valid`` of the
-ingress), which clocks them about 0.1 to 0.15 ns after the tree's mean arrival
-(port skew 0.143 ns at ss in run s16). A clkbuf_8 there left the clock pins at
-153 ps of slew at tt, over the 150 ps limit (run g09). Section Timing budgets
-gives the reason.
+and hold at ff at risk. Release 1.2 put a sky130_fd_sc_hd__clkbuf_16 after
+each leaf that fed the capture registers, to clock them about 0.1 to 0.15 ns
+after the tree's mean. Release 1.3 has no such buffer. With the capture-port
+change, setup at ss has more room than hold at ff (run g15), and a later clock
+would move the smaller of the two margins the wrong way. The capture registers
+hang on the ingress's gated clock like its other registers.
 
 
 Timing budgets
@@ -925,38 +924,80 @@ figures above are planned values.
 -------------
 
 At 10 ns the capture port keeps 1.9 ns inside, and 1.525 ns after the setup
-uncertainty. That must cover the clock at the capture flop, its setup, the wire
-from the west pins and the enable logic in front of the capture registers. The
-result port keeps 4.4 ns, or about 4.0 ns after the uncertainty, and the ring
-is unchanged. The SRAM read has half of the 10 ns cycle, 5.0 ns. Less the
-0.58 ns derated macro delay, the 375 ps uncertainty and about 0.3 ns of setup,
-about 3.7 ns of slack remain, and about 3.3 ns at twice the typical macro
-delay. These two slacks are estimates for the same reason as at 80 MHz.
+uncertainty. The result port keeps 4.4 ns, or about 4.0 ns after the
+uncertainty, and the ring is unchanged. The SRAM read has half of the 10 ns
+cycle, 5.0 ns. Less the 0.58 ns derated macro delay, the 375 ps uncertainty
+and about 0.3 ns of setup, about 3.7 ns of slack remain, and about 3.3 ns at
+twice the typical macro delay. These two slacks are estimates for the same
+reason as at 80 MHz.
 
 Budgets scaled with the period (6.5 ns for the capture port and 4.5 ns for the
 result port) would pass the block's own sign-off and fail beside the
 unchanged front-end and consumer (the design review, finding G1).
 
-The capture window is too small at 100 MHz, as run g02 found. Every capture
-input (``cap_valid`` and ``cap_data[28:0]``) ends on the 29 ``in_data``
-registers or ``in_valid``, scan flops that take 0.41 to 0.44 ns of setup at
-ss. An input may change 0 ns after the mean clock arrival and must be stable
-8.1 ns before the next one, which leaves the block a window of 1.9 ns. The
-setup and hold uncertainties and the flop's setup leave about 1.05 ns of it.
-The port delays count from a reference register near the mean arrival, whose
-clock shares only the tree's root with the capture registers. The 5 % derates
-on about 3.7 ns of tree therefore take about 0.37 ns at ss and 0.15 ns at ff,
-with no reconvergence credit. The data path must also be slow enough to hold
-at ff and fast enough to set up at ss, and cells are about 2.5 times faster at
-ff. A later clock at the capture registers gained setup at ss and lost as much
-hold at ff (runs g04 and g05). In every run from g03 to g07 the setup and hold
-shortfalls together came to about 0.15 to 0.2 ns, counted at ss.
+The capture port's window is narrow at 10 ns. An input may change 0 ns after
+the mean clock arrival and must be stable 8.1 ns before the next one. The
+port delays count from a reference register near the mean arrival, whose clock
+shares only the root of the tree with the capture registers, so the 5 %
+derates take about 0.36 ns at ss and 0.12 ns at ff with no reconvergence
+credit. Cells are about 2.5 times faster at ff than at ss, so a capture input
+must reach its flop fast enough for setup at ss and slowly enough for hold at
+ff.
 
-.. list-table:: Capture port at 10 ns, func
+In release 1.2, ``cap_valid`` ANDed with ``cap_ready_reg`` was the load enable
+of the 29 ``in_data`` registers and ``in_valid``, which took a fanout tree and
+30 load muxes. No layout closed both corners, and the best layout (run g10)
+missed setup at ss by 0.123 ns (run s16). Release 1.3 changes the grade's
+ingress so that every capture input reaches one flop (section Release 1.3
+grade). The budgets of each capture input, from its port to the D pin of its
+flop, are then these.
+
+.. list-table:: Capture port budgets of the grade, func
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Setup at ss
+     - Hold at ff
+   * - Window from the mean clock arrival
+     - 1.9 ns
+     - 0 ns
+   * - Uncertainty
+     - 0.375 ns
+     - 0.05 ns
+   * - Derates on the clock paths (clock_ns)
+     - 0.36 ns
+     - 0.12 ns
+   * - Flop (sdfxtp setup, hold)
+     - 0.42 to 0.45 ns
+     - -0.04 ns
+   * - Port driver (buf_4 into the pin)
+     - about 0.08 ns
+     - about 0.03 ns
+   * - Port to D pin, each capture input
+     - at most about 0.64 ns
+     - at least about 0.09 ns
+
+A capture path is the port buffer, at most one hold buffer and the load mux of
+``in_data`` (an inverter and an o21ai), about 0.39 to 0.52 ns at ss and 0.15
+to 0.20 ns at ff. The flow's own hold repair would pad it to its margin of
+0.15 ns at ff, which costs about 0.37 ns at ss. The capture-port step of the
+layout therefore keeps every capture path from repair and gives an input one
+buf_1, at its load, only where its hold slack at ff is under 0.02 ns. In the
+release layout only ``cap_valid`` got one.
+
+``cap_ready`` leaves ``cap_ready_reg``. Its clock-to-output, port buffer and
+wire must fit in the same 1.9 ns less the uncertainty and the derates. The
+register is placed at the west pin as an sdfrtp_1, which drives only the
+buf_8 port buffer and one buf_4 for its loads inside the block. An sdfrtp_4
+there is slower at ss (0.995 ns from clock to a falling output, run g13), so
+the smallest drive is the fastest. No clock offset is needed.
+
+.. list-table:: Capture port at 10 ns, func, worst of each group
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Run and capture clock
+   * - Run
      - Setup at ss
      - Hold at ff
      - Wires
@@ -964,23 +1005,20 @@ shortfalls together came to about 0.15 to 0.2 ns, counted at ss.
      - -1.175 ns (``cap_valid`` to ``in_data[24]``)
      - +0.135 ns (whole block)
      - Flow extraction
-   * - g03, one clkbuf_8 at the capture registers
-     - -0.183 ns (30 endpoints, ``cap_valid`` to ``in_data``)
-     - +0.037 ns
-     - Sign-off timing
-   * - g10, one clkbuf_16, the 1.1 pins (run s16)
+   * - g10, release 1.2 (run s16)
      - -0.123 ns (30 endpoints, ``cap_valid`` to ``in_data``)
      - +0.032 ns
      - Sign-off
+   * - g15, release 1.3, capture inputs
+     - +0.147 ns (``cap_valid``)
+     - +0.055 ns (``cap_data[11]``)
+     - Flow extraction
+   * - g15, release 1.3, ``cap_ready``
+     - +0.299 ns
+     - +0.138 ns
+     - Flow extraction
 
-In run g01 the capture registers were clocked 0.42 ns before the reference
-register by the derates, and a hold delay cell of 0.49 ns sat on the path of
-the ``cap_valid`` enable. The layout of run g10 (run g03 with the 1.1 pins and
-a clkbuf_16) is the release layout, with the core met and hold passing at
-every corner. The window closes only when
-``cap_valid`` is registered ahead of the ``in_data`` enable. That is an RTL
-change outside release 1.2, so the grade's capture-port setup is pending and
-the grade is not signed off.
+The sign-off figures of the release layout are in the run record of run s18.
 
 
 Accuracy
@@ -1103,7 +1141,8 @@ scan chains and routing are its own.
        the capture registers
    * - Sign-off
      - Signed off
-     - Not signed off, capture-port setup pending
+     - Not signed off in release 1.2 (capture-port setup); release 1.3
+       changes the ingress and is signed off
 
 Given the 10 ns clock, synthesis builds carry networks in the lane sums and
 multipliers, the CORDIC and the DFT. It gives 41,451 cells, where the same
@@ -1113,3 +1152,55 @@ misses setup at ss, for the reason given in section Timing budgets, so the
 grade is not signed off. The rest of release 1.2 is built from the layout of
 run g10, signed off in run s16 (41,443 cells synthesized by the sign-off's
 count).
+
+Release 1.3 grade
+=================
+
+Release 1.3 changes the grade's ingress at the capture port, and nowhere else.
+Releases 1.0 and 1.1 keep their RTL, layouts and netlists. The change is kept
+apart from the 1.1 patches and applied to the grade's copy of the sources
+alone.
+
+.. list-table:: Capture registers of the ingress
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Register
+     - Release 1.1
+     - 100 MHz grade, release 1.3
+   * - ``in_valid``
+     - Flop with reset, loads ``cap_valid`` AND ``cap_ready_reg``
+     - Wire, ``cap_valid_reg`` AND ``cap_ready_last``
+   * - ``cap_valid_reg``
+     - None
+     - Flop without reset, loads ``cap_valid`` on every edge of the gated
+       clock
+   * - ``cap_ready_last``
+     - None
+     - Flop with reset, loads ``cap_ready_reg`` on every edge of the gated
+       clock
+   * - ``in_data``
+     - Loads ``cap_data`` while ``cap_valid`` and ``cap_ready_reg`` are 1
+     - Loads ``cap_data`` while ``cap_ready_reg`` is 1
+
+Each capture input now reaches one flop, with no gate in front of it beyond
+the load mux of ``in_data``, whose select is a flop. The two flops that
+replace the ``in_valid`` flop load on the same edges as it did, so their AND
+equals it in every cycle. While the reset is asserted ``cap_ready_last`` is 0,
+so ``in_valid`` is 0 as before. ``in_data`` may now take a word that the port
+did not transfer, but it is read only through the head of the skid buffer and
+a push into it, both of which need ``in_valid`` while the skid buffer is
+empty. In that cycle ``in_data`` holds the transferred word under the old and
+the new enable alike. The unit's clock gate is open while ``in_valid`` or
+``cap_ready_reg`` is 1, so every edge that the change relies on reaches these
+flops. The cap_ready sequence, the capture writes and the result streams are
+therefore the same as in release 1.1, cycle for cycle.
+
+A clock gate of its own for the ``in_data`` flops was not taken. It would
+clock them about 0.6 ns after the tree's mean, beyond the 300 ps limit for
+port registers, with too much clock-pin slew (the design review, finding G8).
+
+The *Mitosis-CRE verification* (section Capture-port change of the
+100 MHz grade) gives the proof and the tests that show the function
+unchanged. Section Timing budgets gives the budgets of the capture port.
+

@@ -816,7 +816,20 @@ which the first 1.1 patch left in place.
 Capture-port change of the 100 MHz grade
 ========================================
 
-The grade's ingress must behave exactly as the 1.1 ingress at its ports.
+The grade's ingress registers ``cap_valid`` and ``cap_ready_reg`` apart and
+loads ``in_data`` on ``cap_ready_reg`` alone, so that every capture input
+reaches one flop and the port fits the 10 ns window (the *Mitosis-CRE
+specification*, sections Timing budgets and Release 1.3 grade). Its behaviour
+at the ports must stay exactly that of 1.1, which three checks show:
+
+* the ingress proof below, against the 1.1 ingress;
+* the locked bench, which the sign-off runs on the grade's RTL and final
+  netlist, and the result streams of the grade's final netlist, cycle for
+  cycle equal to those of the 1.1 IHP netlist (``make
+  g100-streams-release-1-1``) and of the grade's own IHP netlist
+  (``handoff-ihp`` in the grade's build);
+* the mutants of the change in section Mutants of the 100 MHz grade.
+
 ``make g100-ingress-proof`` proves that every output of the two is equal in
 every cycle, for every input sequence from reset, with no bound on the number
 of cycles. The flow's equivalence checker proves a netlist against its RTL,
@@ -887,7 +900,8 @@ change is a patch of the grade's ``rtl/ingress.v`` in
 ``tests/cases/capture_port_mutant_*.patch``, written in the form of the 1.1
 mutants. ``make g100-mutants`` runs them on copies of ``build/g100/src`` with
 the locked bench, in the same way as ``make eco-mutants``, and fails if any
-mutant survives. Each patch names the run in which its mutant ends the
+mutant survives. The bench runs at the 12.5 ns period of the ``simulate``
+rule, as the 1.1 mutants do. Each patch names the run in which its mutant ends the
 simulation soonest.
 
 .. list-table::
@@ -913,16 +927,21 @@ simulation soonest.
      - ``both_resets``
      - Caught, results of chain 20 where chain 0 was due
    * - ``cap_ready_last`` without reset
-     - ``core_reset``
-     - Survives every run of the bench
+     - ingress proof
+     - Survives every run of the bench; caught by the ingress proof,
+       ``idle`` differs in the first step
 
-In the last run of ``make g100-mutants`` five of the six mutants were caught,
-and the target failed on the survivor after 6 s. ``cap_ready_last`` without
-reset survives because the ingress gate passes edges while ``rst_n`` is low,
-so the flop takes the reset value of ``cap_ready_reg`` at the first edge of a
-core reset. A core reset lasts at least 32 ``clk`` cycles, and the bench
-judges no output until three edges have passed. The fault shows only if the
-gate is closed during reset.
+``cap_ready_last`` without reset survives all twelve runs of the locked bench
+because the ingress gate passes edges while ``rst_n`` is low, so the flop takes
+the reset value of ``cap_ready_reg`` at the first edge of a core reset. A core
+reset lasts at least 32 ``clk`` cycles, and the bench judges no output until
+three edges have passed. The fault shows only before the first edge of a
+reset, through ``idle``. The bench is locked, so this mutant names the run
+``proof``: ``make g100-mutants`` runs the ingress proof on it (as
+``g100-ingress-proof-case`` does on its bad copy) and counts it caught only
+when the proof fails it on the output that the patch names (``equal_idle``).
+The target first proves the unchanged grade, then runs the five bench mutants
+and the proof mutant, and passed with six of six caught in 20 s.
 
 Changes that equal the grade at the ports are not mutants and are not in the
 set. ``cap_valid_reg`` loaded with ``cap_valid && cap_ready_reg`` gives the

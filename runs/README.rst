@@ -322,6 +322,51 @@ compares later runs.
      - 0
      - 0
      - figures equal to s13 and s16
+   * - g11
+     - grade 1.3 RTL / eb6a1cc and an uncommitted step
+     - grade, final
+     - -0.072
+     - -0.160
+     - +0.060
+     - 0
+     - 0
+     - 47 %, two hold buffers on every cap_data path
+   * - g12
+     - grade 1.3 RTL / f3b8b1b
+     - grade, final; sign-off slack, electrical, clocks groups
+     - +0.192
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 47 %, cap_ready cells shrunk by hold repair
+   * - g13
+     - f3b8b1b, cells held, uncommitted
+     - grade, final
+     - +0.065
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 47 %, cap_ready -0.032 in the path report (sdfrtp_4)
+   * - g14
+     - g13 with sdfrtp_1, uncommitted
+     - grade, final
+     - -0.130
+     - -0.166
+     - +0.041
+     - 0
+     - 0
+     - 46 %, cap_valid buffer at the port side
+   * - g15
+     - grade 1.3 RTL / 3be0e5b
+     - grade, final, release layout of 1.3
+     - +0.054
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 47 %, capture port +0.147 / +0.055
 
 Each run has a record in this folder named after it (for example
 ``r01_trial_synthesis`` for run r01), and the stage reports of the
@@ -330,6 +375,7 @@ of the 1.1 level are recorded with the ECO in ``e01_first_error_eco``. The
 1.1 rows give the sign-off's figures, except the e01 row, whose slacks are the
 stage's own on the flow's extraction. The grade's runs g01 to g08 are recorded
 in ``g01_grade_first_timing`` and ``g02_grade_closure``, run s16 in
-``s16_grade_signoff`` and the release run s17 in ``s17_release_1_2``. Their slacks are on
+``s16_grade_signoff`` and the release run s17 in ``s17_release_1_2``. Runs
+g11 to g15 of release 1.3 are recorded in ``g11_grade_capture_port``. Their slacks are on
 the flow's extraction unless the row says sign-off, and the TNS column gives
 the count of failing endpoints where the sign-off gave no total.
