@@ -736,8 +736,10 @@ g100-floorplan-case: g100-place
 	$(G100_MAKE) floorplan-move-case
 
 # The project's checks of the grade: those of 1.0, the scan flush, the IHP hand-off against its own reference and
-# the 1.1 reference, the abstract comparison and the capture-port paths
-G100_CHECKS = $(OWN_CHECKS) handoff-ihp floorplan-move-case
+# the 1.1 reference, the abstract comparison and the capture-port paths. The hand-off constraints are first
+# written again on the sign-off's reference registers, because the hand-off session chose another one on the
+# grade, and the capture-port budgets depend on the choice.
+G100_CHECKS = handoff-references $(OWN_CHECKS) handoff-ihp floorplan-move-case
 
 g100-checks: g100-handoff g100-ihp
 	status=0; failed=""; \
