@@ -37,17 +37,33 @@ handoff: $(BUILD)/final/mitosis_cre.gds
 	    HANDOFF_STEP=parasitics HANDOFF_CORNER=$$corner $(HANDOFF_ENV) openroad -threads 4 -no_splash -exit \
 	        -log $(HANDOFF_DIR)/parasitics_$$corner.log flow/handoff.tcl || exit 1; \
 	done
+	$(HANDOFF_CONSTRAINTS)
+	ls -l $(HANDOFF_DIR)
+
+# Each mode's constraints at ss and ff, then the models that read them
+HANDOFF_REFERENCE_DIR ?=
+HANDOFF_CONSTRAINTS = \
 	for mode in func shift; do \
 	    for corner in ss ff; do \
-	        HANDOFF_STEP=constraints HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(HANDOFF_SESSION) \
+	        HANDOFF_STEP=constraints HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	            HANDOFF_REFERENCE_DIR=$(HANDOFF_REFERENCE_DIR) $(HANDOFF_SESSION) \
 	            -log $(HANDOFF_DIR)/constraints_$${mode}_$$corner.log flow/handoff.tcl || exit 1; \
 	    done; \
-	done
+	done; \
 	for corner in ss tt ff; do \
 	    HANDOFF_STEP=model HANDOFF_CORNER=$$corner $(HANDOFF_SESSION) -log $(HANDOFF_DIR)/handoff_$$corner.log \
 	        flow/handoff.tcl || exit 1; \
 	done
-	ls -l $(HANDOFF_DIR)
+
+# The hand-off constraints and models again, with the port budgets on the sign-off's reference registers
+.PHONY: handoff-references
+handoff-references:
+	@test -f $(SIGNOFF_REPORT) || { echo "handoff-references: no sign-off report $(SIGNOFF_REPORT)"; exit 1; }
+	$(MAKE) --no-print-directory handoff-constraints HANDOFF_REFERENCE_DIR=$(dir $(SIGNOFF_REPORT))
+
+.PHONY: handoff-constraints
+handoff-constraints:
+	$(HANDOFF_CONSTRAINTS)
 
 # Block models read in synthesis, each around a shell with the block's ports
 liberty-synth:
