@@ -52,6 +52,34 @@ if {[llength $capture_clock_buffers] > 0} {
 
 }
 
+# Clock the registers that the level names through a buffer of their own from the input of their leaf buffer
+# Their clock then comes about one buffer delay ahead of the leaf, earlier than the tree's mean, which an output
+# register that launches into the port's budget can use. Hung on the leaf's input net alone, the register at the
+# west pin took 154 ps of clock-pin slew at tt (run g16).
+if {[llength $early_clock_registers] > 0} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach pin [get_pins -of_objects [get_cells $early_clock_registers] -filter "name == CLK"] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set leaf [[[$iterm getNet] getFirstOutput] getInst]
+        if {![string match *clkbuf* [[$leaf getMaster] getName]]} {
+            error "cts: [get_full_name $pin] hangs on [$leaf getName], not on a clock buffer"
+        }
+        set upper [[$leaf findITerm A] getNet]
+        set register [$iterm getInst]
+        set held [$register isDoNotTouch]
+        $register setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $upper
+        lassign [$register getLocation] x y
+        insert_buffer -buffer_cell $early_clock_buffer -load_pins [list $pin] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name early_clock -net_name early_clock
+        $register setDoNotTouch $held
+        puts "cts: [get_full_name $pin] clocked through $early_clock_buffer from [$upper getName], ahead of [$leaf getName]"
+    }
+}
+
 # Take port budgets from the built tree
 set ::clock_tree_built 1
 read_modes {ss ff}

@@ -134,6 +134,10 @@ set capture_hold_ports {}
 set capture_hold_buffer sky130_fd_sc_hd__buf_1
 set capture_hold_margin 0.02
 
+# Registers clocked through a buffer of their own from the input of their leaf, ahead of the mean (none at 80 MHz)
+set early_clock_registers {}
+set early_clock_buffer sky130_fd_sc_hd__clkbuf_8
+
 # Outputs and their registers, placed at the pin on a strong driver (none at 80 MHz)
 set pin_registers {}
 set pin_register_buffer sky130_fd_sc_hd__buf_8

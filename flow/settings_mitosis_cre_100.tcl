@@ -12,5 +12,12 @@ set capture_hold_ports {cap_valid cap_data*}
 # Drive cap_ready from a strong register at its pin
 set pin_registers {cap_ready u_ingress.cap_ready_reg*}
 
+# Clock cap_ready's register ahead of its leaf
+# Its leaf clocks it about 0.2 ns after the tree's mean. cap_ready then read 0.384 ns at sign-off but 0.089 to
+# 0.123 ns in the hand-off views, whose reference register shares less of its clock path (run s18), and the
+# hand-off constraints check failed. A clkbuf_8 of its own from the leaf's input gives it margin against any
+# reference (run g17). Hung on the leaf's input net alone it broke the clock-pin slew limit (run g16).
+set early_clock_registers {u_ingress.cap_ready_reg*}
+
 # Take the pins of release 1.1 exactly, so that a top can swap the grade in
 set pin_list flow/pins_mitosis_cre_100.txt
