@@ -462,6 +462,24 @@ own-checks: $(BUILD)/final/$(TOP).v
 	$(MAKE) scan-shift-check scan-shift-check-case SCAN_DIR=$(BUILD)/final
 	$(MAKE) handoff-ihp
 
+# Releases 1.0 and 1.1 byte for byte: their synthesized, final and IHP netlists and final DEFs against the build
+# in which release run s17 found their DEFs unchanged (runs/release_1_2.sha256, written by sha256sum in build/),
+# then a copy of the list with one digest changed, which must fail
+.PHONY: release-identity release-identity-case
+RELEASE_IDENTITY := runs/release_1_2.sha256
+
+release-identity:
+	cd $(BUILD) && sha256sum --strict -c $(abspath $(RELEASE_IDENTITY))
+
+release-identity-case:
+	mkdir -p $(CHECKS)
+	sed '1s/^./0/; 1s/^00/11/' $(RELEASE_IDENTITY) > $(CHECKS)/release_identity_bad.sha256
+	@if cd $(BUILD) && sha256sum --strict -c $(abspath $(CHECKS)/release_identity_bad.sha256); then \
+	    echo "release-identity-case: the check passed a changed digest"; exit 1; \
+	else \
+	    echo "release-identity-case: the check failed the changed digest, as it must"; \
+	fi
+
 # Every level from the sources: layout, views, sign-off of both kits, then the project's checks
 # The 1.0 level first, as released, then the 1.1 level on its database, then the 100 MHz grade
 signoff: designs final handoff signoff/$(TOP)_power.toml $(BUILD)/synth_ihp/$(TOP).def
@@ -472,6 +490,7 @@ signoff: designs final handoff signoff/$(TOP)_power.toml $(BUILD)/synth_ihp/$(TO
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	$(MAKE) release-identity release-identity-case || status=1; \
 	$(MAKE) g100-signoff || status=1; \
 	$(MAKE) g100-checks || status=1; \
 	$(MAKE) g100-ihp-checks || status=1; \
