@@ -239,7 +239,7 @@ grade). The limits are unchanged.
        ``in_data`` load enable is ``cap_ready_reg``, a flop inside the block.
      - The grade's sign-off (setup/func/ss and hold/func/ff) with no capture
        endpoint failing, and ``make g100-capture-paths``, which gives each
-       port path's clock and OCV share (runs g11 to g15, s18, s19)
+       port path's clock and OCV share (runs g11 to g17, s19, s20)
    * - G5
      - High
      - Without the enable each ``cap_data`` path is the port driver, a
@@ -253,7 +253,7 @@ grade). The limits are unchanged.
        has an ss and an ff budget in the specification.
      - ``make g100-capture-paths``: one row for each capture input at ss and
        at ff, with its delay and cells, on the routed layout and after the
-       ECO stage (runs g15 and s18)
+       ECO stage (runs g17 and s19)
    * - G6
      - Medium
      - ``in_valid`` has an asynchronous reset, so its scan flop (sdfrtp)
@@ -264,7 +264,7 @@ grade). The limits are unchanged.
        ``cap_ready_reg`` that keeps the reset. No clock offset is needed.
      - The ``cap_valid`` row of the capture-path report at ss and ff, the
        bench's core_reset and both_resets runs and the four-state reset
-       check on the final netlist (run s18)
+       check on the final netlist (run s19)
    * - G7
      - High
      - The 1.1 copy applied every patch in ``eco/``, so a grade patch put
@@ -275,7 +275,8 @@ grade). The limits are unchanged.
        ``grade/``. The grade's IHP reference has its own folder and
        sign-off configuration, and its streams are compared with both IHP
        netlists.
-     - The release run s19: the 1.1 synthesized, final and IHP netlists and
+     - ``make release-identity`` in the release run s20: the 1.1
+       synthesized, final and IHP netlists and
        final DEF byte for byte against the build of run s17, and 1.1 passing
        with the figures of run s13
    * - G8
@@ -286,4 +287,4 @@ grade). The limits are unchanged.
      - Not taken: the ``in_data`` flops keep a load mux with an internal
        select, on the unit's gated clock.
      - The sign-off's clocks group (port skew, clock-pin slew at tt) and the
-       clock-gating check of the ingress (runs s18 and s19)
+       clock-gating check of the ingress (runs s19 and s20)

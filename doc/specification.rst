@@ -852,7 +852,10 @@ each leaf that fed the capture registers, to clock them about 0.1 to 0.15 ns
 after the tree's mean. Release 1.3 has no such buffer. With the capture-port
 change, setup at ss has more room than hold at ff (run g15), and a later clock
 would move the smaller of the two margins the wrong way. The capture registers
-hang on the ingress's gated clock like its other registers.
+hang on the ingress's gated clock like its other registers. Only
+``cap_ready_reg`` is clocked apart, through a clkbuf_8 of its own from the
+input of its leaf buffer, about 0.2 ns ahead of the leaf and within the
+sign-off's port-register window (section Timing budgets).
 
 
 Timing budgets
@@ -991,7 +994,18 @@ wire must fit in the same 1.9 ns less the uncertainty and the derates. The
 register is placed at the west pin as an sdfrtp_1, which drives only the
 buf_8 port buffer and one buf_4 for its loads inside the block. An sdfrtp_4
 there is slower at ss (0.995 ns from clock to a falling output, run g13), so
-the smallest drive is the fastest. No clock offset is needed.
+the smallest drive is the fastest.
+
+The figure also depends on the register that the port budgets count from,
+the one nearest the tree's mean. On its leaf, ``cap_ready_reg`` is clocked
+about 0.2 ns after the mean. The sign-off then read +0.384 ns with its
+reference register, which shares most of the register's clock path, while the
+hand-off views read +0.123 ns against the same register on the router's
+timer, and about +0.09 ns against a register on another branch (run s18). The
+register is therefore clocked through a clkbuf_8 of its own from the input of
+its leaf buffer, about 0.2 ns earlier (run g17). That keeps it within the
+sign-off's port-register window, so the offset needs no exception, and it
+gives ``cap_ready`` about +0.25 ns against any reference.
 
 .. list-table:: Capture port at 10 ns, func, worst of each group
    :header-rows: 1
@@ -1009,16 +1023,25 @@ the smallest drive is the fastest. No clock offset is needed.
      - -0.123 ns (30 endpoints, ``cap_valid`` to ``in_data``)
      - +0.032 ns
      - Sign-off
-   * - g15, release 1.3, capture inputs
+   * - g15, capture inputs
      - +0.147 ns (``cap_valid``)
      - +0.055 ns (``cap_data[11]``)
      - Flow extraction
-   * - g15, release 1.3, ``cap_ready``
+   * - g15, ``cap_ready`` on its leaf
      - +0.299 ns
      - +0.138 ns
      - Flow extraction
+   * - g17, release 1.3, capture inputs
+     - +0.171 ns (``cap_valid``)
+     - +0.052 ns (``cap_data[11]``)
+     - Flow extraction
+   * - g17, release 1.3, ``cap_ready`` clocked early
+     - +0.255 ns
+     - +0.084 ns
+     - Flow extraction
 
-The sign-off figures of the release layout are in the run record of run s18.
+The sign-off figures of the release layout (run g17) are in the run record of
+run s19.
 
 
 Accuracy

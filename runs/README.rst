@@ -8,7 +8,7 @@ functional mode unless noted. Placement figures are estimates with ideal
 clocks. Every slack through an SRAM rests on its typical-only view and is an
 estimate. ``signoff.csv`` holds the figures of the last recorded sign-off
 (run s08 for the 1.0 level, equal in runs s09 and s13, run s12 for the 1.1
-level and run s16 for the 100 MHz grade),
+level and run s19 for the 100 MHz grade),
 against which the sign-off's record check
 compares later runs.
 
@@ -367,6 +367,42 @@ compares later runs.
      - 0
      - 0
      - 47 %, capture port +0.147 / +0.055
+   * - s18
+     - grade 1.3 RTL / b30965d
+     - grade, whole sign-off --record, PASS (29 checks)
+     - +0.159
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 41,657 cells, 46.62 %, 111.4 mW
+   * - g16
+     - a2ef293 and uncommitted settings
+     - grade, final; sign-off slack, clocks and four more groups
+     - +0.046
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - cap_ready clocked early, clock-pin slew 154 ps at tt, dropped
+   * - g17
+     - grade 1.3 RTL / aad7f1f
+     - grade, final; sign-off slack, clocks and four more groups; release layout of 1.3
+     - +0.043
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 47 %, capture port +0.171 / +0.052, cap_ready +0.255
+   * - s19
+     - grade 1.3 RTL / f026c56
+     - grade, whole sign-off --record, PASS (29 checks)
+     - +0.171
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 41,657 cells, 46.54 %, 111.0 mW
 
 Each run has a record in this folder named after it (for example
 ``r01_trial_synthesis`` for run r01), and the stage reports of the
@@ -376,6 +412,7 @@ of the 1.1 level are recorded with the ECO in ``e01_first_error_eco``. The
 stage's own on the flow's extraction. The grade's runs g01 to g08 are recorded
 in ``g01_grade_first_timing`` and ``g02_grade_closure``, run s16 in
 ``s16_grade_signoff`` and the release run s17 in ``s17_release_1_2``. Runs
-g11 to g15 of release 1.3 are recorded in ``g11_grade_capture_port``. Their slacks are on
+g11 to g17 of release 1.3 are recorded in ``g11_grade_capture_port`` and the
+sign-off runs s18 and s19 in ``s18_grade_signoff`` and ``s19_grade_signoff``. Their slacks are on
 the flow's extraction unless the row says sign-off, and the TNS column gives
 the count of failing endpoints where the sign-off gave no total.

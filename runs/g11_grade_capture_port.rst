@@ -1,9 +1,9 @@
-Runs g11 to g15: the grade's capture port after the RTL change
+Runs g11 to g17: the grade's capture port after the RTL change
 ===============================================================
 
 Release 1.3 changes the grade's ingress so that every capture input reaches
 one flop (the *Mitosis-CRE specification*, section Release 1.3 grade). Runs
-g11 to g15 built the grade from synthesis at 10 ns with that RTL and the 1.2
+g11 to g17 built the grade from synthesis at 10 ns with that RTL and the 1.2
 outline, pins, macro positions and tree settings, each in a working copy of
 the repository with a build folder of its own, and timed the capture port
 with ``make g100-capture-paths``. Slacks are the flow's own, on its
@@ -167,6 +167,79 @@ The clock share of each capture path (``clock_ns``) is 0.35 to 0.36 ns at ss
 and 0.12 ns at ff, its OCV share 0.38 ns at ss and 0.14 ns at ff. Rebuilt in
 the main build at commit b30965d, the grade's final DEF equals that of run
 g15 byte for byte, and run s18 signed it off.
+
+Run g16: cap_ready clocked early, dropped
+-----------------------------------------
+
+After run s18, the hand-off constraints check failed on the grade: the
+hand-off session read ``cap_ready`` at +0.089 ns where the sign-off read
++0.384 ns, 69 ps below the sign-off's worst setup slack. Each session takes
+as its reference the register nearest the mean clock arrival. The sign-off
+took ``u_ref_mem1/rdata1_reg[3]``, whose clock shares the branch down to the
+leaf ahead of the ingress's clock gate with ``cap_ready_reg`` and so earns
+0.3 ns more reconvergence credit, and the hand-off session took
+``u_dft.tag_read2[7]``, 0.4 ps further from the mean. Run g16 clocked
+``cap_ready_reg`` from the input of its leaf buffer, 0.4 ns earlier, at commit
+a2ef293 with settings that were never committed. In a sign-off run of the
+slack, clocks, electrical, corners, constrained, sdc and exceptions groups it
+failed the clock-pin slew at tt (154 ps against 150 on ``cap_ready_reg``), and
+the output hold of ``cap_ready`` at ff fell to +0.010 ns in the hand-off view.
+It was dropped.
+
+The hand-off constraints were then written again on the sign-off's reference
+registers (``make handoff-references``, now the first of the grade's checks).
+The check still failed by 36.5 ps: against the same register, the router's
+timer reads ``cap_ready`` at +0.123 ns where the sign-off's timer reads
++0.384 ns. The hand-off credits come from the router's timer, so the hand-off
+views stay the more cautious of the two.
+
+Run g17: cap_ready clocked early through a buffer of its own
+------------------------------------------------------------
+
+Run g17 (the flow of commit aad7f1f) takes ``cap_ready_reg`` off its leaf and clocks it
+through a clkbuf_8 of its own, placed at the register and fed from the
+leaf buffer's input net, about 0.2 ns ahead of the leaf. The register stays
+within the sign-off's port-register window, so no clock offset is listed for
+it, and listing one would take it out of that check. A sign-off run of the
+slack, clocks, electrical, corners, constrained, sdc and exceptions groups
+passed all of them (setup +0.171 ns at ss, hold +0.036 ns at ff, clock-pin slew
+within 150 ps), and after ``make handoff-references`` the hand-off constraints
+check passed at every mode and corner (setup 1.3 ps and hold 0.1 ps from the
+sign-off figures in func).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Capture path, g17
+     - Setup at ss
+     - Hold at ff
+     - Cells, data delay at ss and ff
+   * - ``cap_valid`` to ``cap_valid_reg``
+     - +0.171
+     - above +0.052
+     - buf_4, buf_1; 0.508 ns at ss
+   * - ``cap_data`` to ``in_data``, worst of 29
+     - +0.190 (``[28]``)
+     - +0.052 (``[11]``)
+     - buf_4, inv_2, o21ai_1; 0.38 to 0.47 and 0.14 to 0.17 ns
+   * - ``cap_ready_reg`` to ``cap_ready``
+     - +0.255
+     - +0.084
+     - sdfrtp_1, buf_8; 0.289 and 0.078 ns after the register
+
+These are the project's own path report on the flow's extraction, whose
+reference register differs again from the sign-off's. The routed layout and
+the layout after the ECO stage give the same rows, because the ECO stage
+touched no capture path. Against the run s18 layout, ``cap_ready`` moved from
++0.089 to +0.255 ns in this report, and the clock latency of the capture
+inputs did not change. Run s19 signed off this layout.
+
+While run g16 was being prepared, a grade check that depends on the layout
+rebuilt the main build's grade from the tree stage with the g16 settings,
+which were then in the working tree. Once the settings were reverted, ``make
+g100-handoff`` rebuilt it again, and its final DEF has the SHA-256 that run s18
+recorded (54b81419...).
 
 Not done: no run tried the clock offset for ``in_valid`` that the plan allowed
 as the other choice, because the registered ``cap_valid`` met with room at

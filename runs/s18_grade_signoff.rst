@@ -113,3 +113,14 @@ the grade's IHP checks remade the grade's source copy in ``build/g100/src``,
 because a document under ``tools/`` had changed. The copied files were the
 same, and every check passed. The release run repeats the sign-off from a
 clean clone with nothing else running.
+
+After the run
+-------------
+
+The grade's project checks (``make g100-checks``) then passed on this layout
+except the hand-off constraints check, which failed at func and ss by
+36.5 ps: the hand-off views read ``cap_ready`` at +0.123 ns against the
+sign-off's reference register, where the sign-off read +0.384 ns (run record
+*Runs g11 to g17*, section Run g16). Run g17 clocked ``cap_ready_reg`` early,
+and run s19 signed off that layout, which replaces this one. The rows of
+``runs/signoff.csv`` that this run wrote were written again by run s19.
