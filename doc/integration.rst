@@ -423,15 +423,29 @@ streams report compares the grade's final netlist with this netlist, and
 well, so that you can see that the change leaves the result streams as they
 were at release 1.1.
 
+The grade's hand-off constraints count the port budgets from the same
+reference registers as its sign-off (``make handoff-references``, the first
+of the grade's checks). The hand-off session would otherwise pick its own
+register nearest the mean clock arrival, and the figure of ``cap_ready``
+depends on how much clock path that register shares with ``cap_ready_reg``.
+``cap_ready_reg`` is clocked about 0.2 ns ahead of its leaf, so ``cap_ready``
+keeps +0.528 ns at ss at sign-off and +0.255 ns in the project's own path
+report, which takes another reference register (runs s19 and g17). If your top
+counts the capture port's 8.1 ns from another point of the block's tree,
+expect the lower figure.
+
 ``make g100-abstract-compare`` compares the grade's LEF with the 1.1 LEF
 (size, and every pin's name, direction, layer and shapes) and fails on a bad
 copy that moves ``cap_valid`` by 5 um and puts ``res_data[0]`` on met4. ``make
 g100-checks`` runs on the grade the project checks that run on 1.0, so its
 models, hand-off constraints, abstract, final netlist and scan chains are
-checked in the same way as the 1.0 views, and it adds the abstract comparison
-and the floorplan check's moved-macro case. On the layout of run g10 every one
-of them passed: the abstract comparison (202 pins, 626 shapes the same), the
-hand-off SDC check within 1 ps of run s16 at ss and ff, the block models
-within 20 ps of flat timing, the final-netlist proof, the scan flush of 8
-chains of 817 to 818 flops, and the result streams, cycle for cycle equal to
-those of the 1.1 IHP netlist.
+checked in the same way as the 1.0 views, and it adds the abstract comparison,
+the floorplan check's moved-macro case, the result streams against the 1.1
+IHP netlist and the capture-port path report. On the release 1.3 layout (run
+g17, signed off in run s19) every one of them passed: the abstract comparison
+(202 pins, 626 shapes the same), the hand-off SDC check within 1.3 ps of run
+s19 at ss and ff, the block models (776 arcs within 20 ps of flat timing), the
+final-netlist proof, clock gating (ingress 201 of 201 flops), the SRAM address
+slew (worst 0.0379 ns), the scan flush of 8 chains of 817 to 818 flops, and the
+result streams, cycle for cycle equal to those of the grade's own and the 1.1
+IHP netlists.

@@ -1,4 +1,94 @@
 =======================
+Mitosis-CRE release 1.3
+=======================
+
+Release 1.3 signs off the 100 MHz grade, level ``mitosis_cre_100``. Release
+1.2 had built it from the 1.1 RTL, and its capture port missed setup at ss by
+0.123 ns. Release 1.3 changes the grade's ingress so that every capture input
+reaches one flop, rebuilds the grade from synthesis at 10 ns, and gives it an
+IHP reference of its own. Releases 1.0 and 1.1 are unchanged and rebuild byte
+for byte. The 1.2 grade stands at its release commit and is replaced.
+
+The whole sign-off run s19 of the grade ended SIGNOFF PASS with 29 checks and
+nothing pending (commit f026c56, ``--record``).
+
+What changed
+============
+
+- The grade's ingress registers ``cap_valid`` in ``cap_valid_reg`` and copies
+  ``cap_ready_reg`` into ``cap_ready_last``, and ``in_valid`` is their AND.
+  ``in_data`` loads on ``cap_ready_reg``. The capture port behaves as in
+  release 1.1, cycle for cycle. The change is ``grade/capture_port_rtl.patch``,
+  applied to the grade's copy alone, and the 1.1 copy now names its three
+  patches one by one.
+- ``make g100-ingress-proof`` proves the grade's ingress equal to the 1.1
+  ingress at every output in every cycle from reset, with no bound, and fails
+  a bad copy. ``make g100-mutants`` runs six mutants of the change, five
+  caught by the locked bench and one by the proof.
+- A capture-port step in the layout keeps the 30 capture paths from the
+  flow's repair and gives an input one buf_1 only where its hold at ff is
+  short (``cap_valid`` alone in the release layout). ``cap_ready_reg`` sits at
+  its pin as an sdfrtp_1 driving a buf_8 port buffer alone, clocked through a
+  clkbuf_8 of its own about 0.2 ns ahead of its leaf. The clkbuf_16 of
+  release 1.2 in front of the capture registers is gone.
+- The grade's hand-off constraints are written again on the sign-off's
+  reference registers before its checks (``make handoff-references``).
+- The grade's shift constraints (``constraints/mitosis_cre_100_shift.sdc``)
+  clock ``cap_valid`` in shift, because it now feeds one register alone.
+- The grade's IHP reference is synthesized from its own RTL in
+  ``build/g100/synth_ihp`` and signed off for function and logic with
+  ``signoff/mitosis_cre_100_ihp.toml``. The grade's result streams are
+  compared with it and with the 1.1 IHP netlist.
+- ``make g100-capture-paths`` lists every capture input at ss and ff with its
+  delay and cells, on the routed layout and after the ECO stage.
+
+The grade against release 1.2
+=============================
+
+.. list-table:: Runs s19 and s16
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (run s19)
+     - Release 1.2 (run s16)
+   * - Setup slack at ss, func and shift
+     - +0.171 ns and +1.592 ns
+     - -0.123 ns and +1.599 ns
+   * - Hold slack at ff
+     - +0.035 ns
+     - +0.032 ns
+   * - ``cap_ready`` setup at ss
+     - +0.528 ns
+     - +0.000 ns
+   * - Clock latency, clock skew, port skew
+     - 3.621, 0.245, 0.150 ns
+     - 3.930, 0.339, 0.143 ns
+   * - Cells synthesized, utilization
+     - 41,657, 46.54 %
+     - 41,443, 46.57 %
+   * - Power in the workload (estimate)
+     - 111.0 mW at 100 MHz
+     - 111.5 mW
+   * - IHP reference, setup at IHP slow
+     - Own netlist, +1.284 ns
+     - The 1.1 netlist, +0.575 ns
+
+What stays open
+===============
+
+- Hold at ff on the capture inputs keeps +0.035 ns at sign-off, against
+  +0.052 ns on the flow's timing.
+- The sign-off's and the router's timers differ on ``cap_ready`` (+0.528 ns
+  against +0.255 ns), because the port budget counts from a reference
+  register whose shared clock path they credit differently.
+- The locked bench cannot catch ``cap_ready_last`` without reset. The ingress
+  proof does.
+- The ingress proof uses a functional model of the clock-gate cell and
+  assumes that the six output registers without a reset power up equal.
+- The open items of releases 1.0 and 1.1 in the README stand.
+
+
+=======================
 Mitosis-CRE release 1.2
 =======================
 
