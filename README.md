@@ -36,6 +36,13 @@ of run g17) ended **SIGNOFF PASS** with 29 checks, setup +0.171 ns at ss and
 hold +0.035 ns at ff, and nothing is pending. The grade has its own IHP reference
 (`build/g100/synth_ihp`, +1.284 ns at IHP slow).
 
+The release run of 1.3 (`make signoff SIGNOFF_FLAGS=--release` from a clean
+clone of commit 52a60ca, run s20) rebuilds all three levels; until its record
+lands in `runs/`, the release-run figures below are those of run s17 for 1.0
+and 1.1. CI (`.ci/run`, clean clone, empty environment) passed 42 of 42 steps
+in 20 minutes at commit f026c56; the later commits change documents, run
+records, pictures and `tools/README.rst` only.
+
 Release 1.2 (commit d7a6eed, runs s16 and s17) built the grade from the 1.1
 RTL and left its capture port 0.123 ns short at ss. It stands at its release
 commit and is replaced by release 1.3.
