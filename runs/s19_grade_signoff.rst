@@ -119,3 +119,15 @@ The power and drop figures rest on the SRAMs' typical-only views and the
 3 mW per macro of the specification. Nothing else ran in the main build
 during this run. The thinnest margin is hold at ff on the capture inputs,
 +0.035 ns at sign-off against +0.052 ns on the flow's own timing (run g17).
+
+Project checks and survey
+-------------------------
+
+``make g100-checks`` then passed every check on this layout, the hand-off
+constraints check included (setup within 1.3 ps and hold within 0.1 ps of the
+figures above, after ``make handoff-references``), and each bad case failed as
+it must. ``make g100-ihp-checks`` passed on the grade's IHP reference. The
+project's timing survey (``scripts/timing_survey.tcl``) read this layout with
+the sign-off's ss wires: func WNS +0.171 ns, no failing endpoint, so
+``cap_ready`` is positive there too. The capture-path report on the flow's own
+wires gives ``cap_ready`` +0.255 ns at ss and +0.084 ns at ff.
