@@ -10,7 +10,11 @@ IHP reference of its own. Releases 1.0 and 1.1 are unchanged and rebuild byte
 for byte. The 1.2 grade stands at its release commit and is replaced.
 
 The whole sign-off run s19 of the grade ended SIGNOFF PASS with 29 checks and
-nothing pending (commit f026c56, ``--record``).
+nothing pending (commit f026c56, ``--record``). The release run s20 rebuilt all
+three levels from a clean clone of commit 52a60ca with ``make signoff
+SIGNOFF_FLAGS=--release``: SIGNOFF PASS at 1.0, 1.1 and the grade, the figures
+of runs s13 and s19, every project check passed, and the 1.0 and 1.1 netlists
+and DEFs unchanged byte for byte.
 
 What changed
 ============

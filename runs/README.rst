@@ -403,6 +403,15 @@ compares later runs.
      - 0
      - 0
      - 41,657 cells, 46.54 %, 111.0 mW
+   * - s20
+     - all levels / 52a60ca
+     - release 1.3, make signoff --release, clean clone: PASS at 1.0, 1.1 and the grade
+     - +1.057 (1.0, 1.1), +0.171 (grade)
+     - 0
+     - +0.124, +0.126, +0.035
+     - 0
+     - 0
+     - figures equal to s13 and s19
 
 Each run has a record in this folder named after it (for example
 ``r01_trial_synthesis`` for run r01), and the stage reports of the
@@ -413,6 +422,7 @@ stage's own on the flow's extraction. The grade's runs g01 to g08 are recorded
 in ``g01_grade_first_timing`` and ``g02_grade_closure``, run s16 in
 ``s16_grade_signoff`` and the release run s17 in ``s17_release_1_2``. Runs
 g11 to g17 of release 1.3 are recorded in ``g11_grade_capture_port`` and the
-sign-off runs s18 and s19 in ``s18_grade_signoff`` and ``s19_grade_signoff``. Their slacks are on
+sign-off runs s18 and s19 in ``s18_grade_signoff`` and ``s19_grade_signoff``,
+and the release run s20 in ``s20_release_1_3``. Their slacks are on
 the flow's extraction unless the row says sign-off, and the TNS column gives
 the count of failing endpoints where the sign-off gave no total.

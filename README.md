@@ -36,12 +36,14 @@ of run g17) ended **SIGNOFF PASS** with 29 checks, setup +0.171 ns at ss and
 hold +0.035 ns at ff, and nothing is pending. The grade has its own IHP reference
 (`build/g100/synth_ihp`, +1.284 ns at IHP slow).
 
-The release run of 1.3 (`make signoff SIGNOFF_FLAGS=--release` from a clean
-clone of commit 52a60ca, run s20) rebuilds all three levels; until its record
-lands in `runs/`, the release-run figures below are those of run s17 for 1.0
-and 1.1. CI (`.ci/run`, clean clone, empty environment) passed 42 of 42 steps
-in 20 minutes at commit f026c56; the later commits change documents, run
-records, pictures and `tools/README.rst` only.
+The release run s20, `make signoff SIGNOFF_FLAGS=--release` from a clean
+clone of commit 52a60ca, rebuilt all three levels in 158 minutes and ended
+with exit status 0: SIGNOFF PASS at 1.0 (30 checks), 1.1 (31 checks) and the
+grade (30 checks), record 16 of 16 at each, every project check passed at
+every level, and `make release-identity` found the 1.0 and 1.1 netlists and
+DEFs byte for byte unchanged. CI (`.ci/run`, clean clone, empty environment)
+passed 42 of 42 steps in 20 minutes at commit f026c56; the later commits
+change documents, run records, pictures and `tools/README.rst` only.
 
 Release 1.2 (commit d7a6eed, runs s16 and s17) built the grade from the 1.1
 RTL and left its capture port 0.123 ns short at ss. It stands at its release
@@ -81,8 +83,8 @@ estimates. The runs are listed in the table of `runs/`.
 | Final netlist equal to the RTL | proved in full (`make equivalence-final`) | proved in full against the patched RTL | proved in full against the grade's RTL |
 | Power in the workload (estimate) | 92.7 mW at 80 MHz | 92.7 mW | 111.0 mW at 100 MHz |
 
-The 1.0 column comes from runs s09, s13 and s17, the 1.1 column from runs s13
-and s17, and the grade's column from run s19 and `make g100-checks` and
+The 1.0 column comes from runs s09, s13, s17 and s20, the 1.1 column from runs
+s13, s17 and s20, and the grade's column from runs s19 and s20 and `make g100-checks` and
 `make g100-ihp-checks` on its layout at commit f026c56. The ECO's own targets
 are goals of the 1.1 sign-off, twice the estimate that the run record *e01:
 FIRST_ERROR as an ECO on the 1.0 layout* states:
