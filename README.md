@@ -42,8 +42,8 @@ with exit status 0: SIGNOFF PASS at 1.0 (30 checks), 1.1 (31 checks) and the
 grade (30 checks), record 16 of 16 at each, every project check passed at
 every level, and `make release-identity` found the 1.0 and 1.1 netlists and
 DEFs byte for byte unchanged. CI (`.ci/run`, clean clone, empty environment)
-passed 42 of 42 steps in 20 minutes at commit f026c56; the later commits
-change documents, run records, pictures and `tools/README.rst` only.
+passed 42 of 42 steps in 20 minutes at commit f026c56 and again in 19 minutes
+at 2e900b0, which records run s20.
 
 Release 1.2 (commit d7a6eed, runs s16 and s17) built the grade from the 1.1
 RTL and left its capture port 0.123 ns short at ss. It stands at its release
