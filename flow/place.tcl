@@ -25,6 +25,11 @@ global_placement -timing_driven -density $place_density
 unset_dont_touch [get_nets scan_en]
 report_design_area
 
+# Add the level's spare cells ahead of the stitch, so that the spare flops join the chains
+if {[info exists spare_clusters]} {
+    source flow/spare_cells.tcl
+}
+
 # Stitch the scan chains by location and buffer scan_en
 source flow/scan_stitch.tcl
 
@@ -79,6 +84,9 @@ if {[llength $pin_registers] > 0} {
 # Give every tie load its own tie cell
 foreach tie $tie_cells {
     repair_tie_fanout $tie
+}
+if {[info exists spare_clusters]} {
+    tie_spare_inputs
 }
 
 # Mend slew and load, chiefly on the new scan wires
