@@ -67,7 +67,7 @@ $(BUILD)/pdn/$(TOP).odb: $(STAMPS)/pdn.sha256
 	$(call run_layout_stage,pdn)
 
 # Placement, scan stitch and the checks of constraints, macros and supplies
-INPUTS_place = $(BUILD)/pdn/$(TOP).odb $(CONSTRAINTS) flow/place.tcl flow/scan_stitch.tcl flow/capture_port.tcl $(LAYOUT_SETTINGS)
+INPUTS_place = $(BUILD)/pdn/$(TOP).odb $(CONSTRAINTS) flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/capture_port.tcl $(LAYOUT_SETTINGS)
 COMMAND_place = $(call layout_stage,place,flow/place.tcl)
 
 $(BUILD)/place/$(TOP).odb: $(STAMPS)/place.sha256
