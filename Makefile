@@ -733,6 +733,9 @@ CI_TARGETS += g100-synth g100-equivalence g100-early-synth g100-place g100-layou
 # Rules of the grade's change: its ingress proof, its mutants and its IHP reference
 include $(sort $(wildcard grade/*.mk))
 
+# Rules of release 1.4: the CLEAR change on the grade's base with spares
+include $(sort $(wildcard meco/*.mk))
+
 # Sign-off of the grade writes where the copy's checks look for the sign-off report
 SIGNOFF_G100 = signoff run signoff/$(G100_LEVEL).toml -j 8 $(SIGNOFF_FLAGS) --out $(G100)/signoff/$(TOP)
 
