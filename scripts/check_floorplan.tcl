@@ -258,11 +258,13 @@ proc next_scan_element {net} {
 set chain_lengths {}
 set chain_ends {}
 set chained 0
+set chained_flops [dict create]
 for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
     set flops 0
     set last ""
     set ended 0
+    set members {}
     for {set step 0} {$step < 100000} {incr step} {
         lassign [next_scan_element $net] kind element
         if {$kind eq "end"} {
@@ -271,6 +273,7 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
         } elseif {$kind eq "flop"} {
             incr flops
             set last [$element getName]
+            lappend members $last
         } elseif {$kind ne "lockup"} {
             break
         }
@@ -280,6 +283,9 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
         lappend chain_lengths $flops
         lappend chain_ends $last
         incr chained $flops
+        foreach member $members {
+            dict set chained_flops $member $index
+        }
     } else {
         puts "  note  scan_in\[$index\] reaches no scan_out"
     }
@@ -304,6 +310,238 @@ result [expr {[llength $bad_ends] == 0}] "[llength $bad_ends] chains end on a sy
 
 # Signal routing layers
 result [expr {$signal_layers eq "met1-met4"}] "signal routing layers $signal_layers (met1-met4)"
+
+# Give the name of the net on a pin, empty where the pin is open
+proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return ""
+    }
+    return [[$iterm getNet] getName]
+}
+
+# Follow a net back through buffers and inverters to a port or to the pin of another cell
+proc net_source {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set bterm [$net get1stBTerm]
+        if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT"} {
+            return [list port [$bterm getName] $inverted]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [list open [$net getName] $inverted]
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {__(clk)?(buf|inv)_} $master]} {
+            return [list [[$driver getMTerm] getName] $inst $inverted]
+        }
+        if {[string match *inv* $master]} {
+            set inverted [expr {!$inverted}]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return [list open "" $inverted]
+}
+
+# Follow a pin's net back to its source
+proc pin_source {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        return [list open "" 0]
+    }
+    return [net_source [$iterm getNet]]
+}
+
+# Spare cells, at a level that sets spare_clusters alone, so that the other levels print as before
+if {[info exists spare_clusters]} {
+    puts "  rule  spare flops are scan flops on purpose. Each one is on a chain and clocked from the gated clock of"
+    puts "        the unit around its cluster, because a metal-only fix can add neither a clock branch nor a scan"
+    puts "        hop, and the clock tree balances the spare with the unit's own flops from the start."
+
+    # Group the spare cells by cluster
+    set clusters [dict create]
+    set strays {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[regexp {^spare_([0-9]{2})_([a-z0-9_]+)$} $name -> number kind]} {
+            dict set clusters $number $kind $inst
+        } elseif {[string match spare_* $name]} {
+            lappend strays $name
+        }
+    }
+    result [expr {[dict size $clusters] == $spare_clusters}] "[dict size $clusters] spare clusters (want $spare_clusters)"
+
+    # Compare each cluster with the mix and its tie
+    set kinds [dict create {*}$spare_mix tie $spare_tie_cell]
+    set wrong_mix {}
+    dict for {number members} $clusters {
+        set ok [expr {[lsort [dict keys $members]] eq [lsort [dict keys $kinds]]}]
+        dict for {kind inst} $members {
+            if {![dict exists $kinds $kind] || [[$inst getMaster] getName] ne [dict get $kinds $kind]} {
+                set ok 0
+            }
+        }
+        if {!$ok} {
+            lappend wrong_mix spare_$number
+        }
+    }
+    result [expr {[llength $wrong_mix] == 0 && [llength $strays] == 0}] \
+        "[llength $wrong_mix] clusters differ from the mix of [dict size $kinds] cells with the tie, and [llength $strays]\
+        spare cells are named outside it [lrange [concat $wrong_mix $strays] 0 4]"
+
+    # Check the ties and gates of each cluster
+    set ties 0
+    set bad_ties {}
+    set gates 0
+    set bad_gates {}
+    set spare_flops {}
+    dict for {number members} $clusters {
+        set zero spare_${number}_zero
+        set one spare_${number}_one
+        dict for {kind inst} $members {
+            set master [$inst getMaster]
+            if {[$master isSequential]} {
+                lappend spare_flops [list $number $inst]
+                continue
+            }
+            if {$kind eq "tie"} {
+                incr ties
+                if {[pin_net $inst LO] ne $zero || [pin_net $inst HI] ne $one || ![$inst isDoNotTouch]} {
+                    lappend bad_ties [$inst getName]
+                }
+                continue
+            }
+            incr gates
+            set want [expr {[$master getType] eq "CORE_ANTENNACELL" ? "" : $zero}]
+            set ok [$inst isDoNotTouch]
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" \
+                    && [pin_net $inst [$mterm getName]] ne $want} {
+                    set ok 0
+                }
+            }
+            if {!$ok} {
+                lappend bad_gates [$inst getName]
+            }
+        }
+    }
+    result [expr {$ties == [dict size $clusters] && [llength $bad_ties] == 0}] \
+        "[expr {$ties - [llength $bad_ties]}] of [dict size $clusters] ties dont_touch with LO on the cluster's zero net\
+        and HI on its one net [lrange $bad_ties 0 4]"
+    result [expr {[llength $bad_gates] == 0}] \
+        "[expr {$gates - [llength $bad_gates]}] of $gates spare gates dont_touch with every input on the cluster's zero net\
+        and diodes open [lrange $bad_gates 0 4]"
+
+    # Check the spare flops' data, reset, scan enable, clock and chain
+    set bad_inputs {}
+    set bad_enables {}
+    set bad_clocks {}
+    set unit_flops [dict create]
+    set off_chain {}
+    foreach flop $spare_flops {
+        lassign $flop number inst
+        set name [$inst getName]
+        if {[pin_net $inst D] ne "spare_${number}_zero" \
+            || ([$inst findITerm RESET_B] ne "NULL" && [pin_net $inst RESET_B] ne "spare_${number}_one")} {
+            lappend bad_inputs $name
+        }
+        lassign [pin_source $inst SCE] kind source inverted
+        if {$kind ne "port" || $source ne $scan_enable_port || $inverted} {
+            lappend bad_enables $name
+        }
+        lassign [pin_source $inst CLK] kind source inverted
+        if {$kind eq "GCLK" && !$inverted} {
+            dict incr unit_flops [lindex [split [$source getName] ./] 0]
+        } else {
+            lappend bad_clocks "$name ([expr {$kind eq "port" || $kind eq "open" ? "$kind $source" :
+                "$kind of [$source getName]"}])"
+        }
+        if {![dict exists $chained_flops $name]} {
+            lappend off_chain $name
+        }
+    }
+    set flop_count [llength $spare_flops]
+    result [expr {[llength $bad_inputs] == 0}] \
+        "[expr {$flop_count - [llength $bad_inputs]}] of $flop_count spare flops with D on the cluster's zero net and\
+        RESET_B on its one net [lrange $bad_inputs 0 4]"
+    result [expr {[llength $bad_enables] == 0}] \
+        "[expr {$flop_count - [llength $bad_enables]}] of $flop_count spare flops take SCE from the $scan_enable_port tree\
+        [lrange $bad_enables 0 4]"
+    set units [join [lmap unit [lsort [dict keys $unit_flops]] {format "%s %d" $unit [dict get $unit_flops $unit]}] ", "]
+    result [expr {[llength $bad_clocks] == 0}] \
+        "[expr {$flop_count - [llength $bad_clocks]}] of $flop_count spare flops clocked from a unit's gated clock\
+        ($units) [join [lrange $bad_clocks 0 4] ", "]"
+    result [expr {$flop_count > 0 && [llength $off_chain] == 0}] \
+        "[expr {$flop_count - [llength $off_chain]}] of $flop_count spare flops on a chain, counted among the scan flops\
+        above [lrange $off_chain 0 4]"
+
+    # Find spare cells in the capture-port region, widened by its margin
+    lassign $spare_keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
+    set keepout_lx [expr {round(($keepout_x0 - $spare_keepout_margin) * $dbu)}]
+    set keepout_ly [expr {round(($keepout_y0 - $spare_keepout_margin) * $dbu)}]
+    set keepout_ux [expr {round(($keepout_x1 + $spare_keepout_margin) * $dbu)}]
+    set keepout_uy [expr {round(($keepout_y1 + $spare_keepout_margin) * $dbu)}]
+    set inside {}
+    dict for {number members} $clusters {
+        foreach inst [dict values $members] {
+            set box [$inst getBBox]
+            if {[$box xMin] < $keepout_ux && [$box xMax] > $keepout_lx && [$box yMin] < $keepout_uy \
+                && [$box yMax] > $keepout_ly} {
+                lappend inside [$inst getName]
+            }
+        }
+    }
+    result [expr {[llength $inside] == 0}] \
+        "[llength $inside] spare cells in the capture-port keep-out ($spare_keepout um widened by $spare_keepout_margin um)\
+        [lrange $inside 0 4]"
+
+    # Measure from every other flop to the nearest cluster centre, the mean of its cells' centres
+    set centres {}
+    dict for {number members} $clusters {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach inst [dict values $members] {
+            set box [$inst getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        lappend centres [list [expr {$sum_x / [dict size $members]}] [expr {$sum_y / [dict size $members]}]]
+    }
+    set farthest 0.0
+    set farthest_flop ""
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$inst isBlock] || ![$master isSequential] || [$master findMTerm CLK] eq "NULL" \
+            || [$master findMTerm GCLK] ne "NULL" || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set nearest inf
+        foreach centre $centres {
+            set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_flop [$inst getName]
+        }
+    }
+    set farthest [expr {$farthest / $dbu}]
+    if {[llength $centres] == 0} {
+        result 0 "no spare cluster to measure the flops' distance from"
+    } elseif {![info exists spare_distance_limit]} {
+        result 0 [format "farthest flop %s lies %.1f um from its nearest spare cluster, and the level sets no\
+            spare_distance_limit" $farthest_flop $farthest]
+    } else {
+        result [expr {$farthest <= $spare_distance_limit}] \
+            [format "farthest flop %s lies %.1f um from its nearest spare cluster (at most %s um)" $farthest_flop \
+            $farthest $spare_distance_limit]
+    }
+}
 
 puts "check_floorplan: $passed of [expr {$passed + $failed}] items hold, $failed do not"
 if {$failed > 0} {
