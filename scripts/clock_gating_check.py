@@ -27,6 +27,13 @@ for memory in ("u_cap_mem0", "u_cap_mem1", "u_ref_mem0", "u_ref_mem1", "u_avg_me
                "u_twiddle_mem", "u_result_mem"):
     UNITS[memory] = ("clk", 0.0, "read data flops take the macro output at every edge, no gate in the RTL")
 
+# Spare flops of a base for metal-only fixes, at the top of the netlist
+# They sit outside every unit by name, so each one counts in the unit whose gate clocks it. Being gated, it can
+# only raise that unit's share.
+SPARE_FLOP = re.compile(r"spare_\d{2}_flop")
+SPARE_RULE = ("a spare flop counts in the unit whose gate clocks it, and one behind no unit's gate is a fault, "
+              "because a metal-only fix must find it on the gated clock of the unit around its cluster")
+
 # Cell kinds of sky130_fd_sc_hd
 FLOP = re.compile(r"__(s|e|se)?df(xtp|xbp|rtp|rbp|rtn|stp|sbp|bbp|bbn)_\d+$")
 CLOCK_GATE = re.compile(r"__s?dlclkp_\d+$")
@@ -424,6 +431,7 @@ def check(netlist, top_name):
     counts = defaultdict(lambda: [0, 0])
     roots = defaultdict(set)
     behind = defaultdict(lambda: defaultdict(int))
+    spares = defaultdict(int)
     for path in sorted(flops):
         connections = design.cells[path][1]
         clock_pins = [pin for pin in FLOP_CLOCK_PINS if pin in connections]
@@ -431,6 +439,12 @@ def check(netlist, top_name):
             raise NetlistError("%s: flop without exactly one clock pin" % path)
         gate, root = tracer.trace(single_bit(connections, clock_pins[0], path), path)
         unit = unit_of(path)
+        if SPARE_FLOP.fullmatch(path):
+            if not gate:
+                faults.append("%s: spare flop behind no unit's gate, clocked from %s" % (path, root))
+                continue
+            unit = unit_of(gate)
+            spares[unit] += 1
         counts[unit][0] += 1
         roots[unit].add(root)
         if gate:
@@ -489,6 +503,15 @@ def check(netlist, top_name):
     for unit in sorted(UNITS):
         clock, minimum, reason = UNITS[unit]
         lines.append("  %-16s %5.1f %%  %s" % (unit, minimum, reason))
+
+    # List the spare flops of each unit under their rule
+    lines.append("")
+    lines.append("spare flops per unit, counted in its flops and gated flops above:")
+    lines.append("  rule: " + SPARE_RULE)
+    for unit in sorted(spares):
+        lines.append("  %-16s %5d" % (unit, spares[unit]))
+    lines.append("  %-16s %5d" % ("total", sum(spares.values())))
+    say("%d spare flops counted in the units whose gates clock them" % sum(spares.values()))
     return lines, faults
 
 
