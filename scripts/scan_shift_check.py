@@ -13,6 +13,10 @@ import simulation_run
 CHAINS = 8
 NAME = "scan_shift_check"
 
+# Spare flops of a base for metal-only fixes, stitched into the chains like every other flop
+SPARE_FLOP = re.compile(r"spare_\d{2}_flop")
+SPARE_INSTANCE = re.compile(r"^\s*\S+\s+(spare_\d{2}_flop)\s*\(", re.MULTILINE)
+
 
 def say(message):
     print(f"{NAME}: {message}", flush=True)
@@ -103,6 +107,21 @@ def main():
         stop(f"{args.chains} lists chains {sorted(chains)}, expected 0 to {CHAINS - 1}")
     lengths = [len(chains[chain]) for chain in range(CHAINS)]
     say(f"{args.chains}: chain lengths {' '.join(map(str, lengths))}, {sum(lengths)} flops")
+
+    # Find every spare flop of the netlist on a listed chain, because the flush shifts only what the listing holds
+    with open(args.netlist) as netlist:
+        netlist_spares = set(SPARE_INSTANCE.findall(netlist.read()))
+    spares = [sum(1 for name in chains[chain] if SPARE_FLOP.fullmatch(name)) for chain in range(CHAINS)]
+    listed_spares = {name for chain in range(CHAINS) for name in chains[chain] if SPARE_FLOP.fullmatch(name)}
+    unlisted = sorted(netlist_spares - listed_spares)
+    if unlisted:
+        stop(f"{len(unlisted)} spare flops of the netlist are on no listed chain, so no flush reaches them: "
+             f"{' '.join(unlisted[:5])}")
+    if netlist_spares or listed_spares:
+        say(f"{sum(spares)} spare flops on the chains, {' '.join(map(str, spares))} per chain, "
+            f"counted in the chain lengths and shifted with the other flops")
+    else:
+        say("no spare flops in the netlist or the listing")
 
     # Prepare the scratch folder and the netlist
     shutil.rmtree(args.work, ignore_errors=True)
