@@ -27,14 +27,16 @@ set pin_list flow/pins_mitosis_cre_100.txt
 # port buffers and capture flops, with the paths of its 30 nets between them.
 set spare_clusters 64
 set spare_mix {
-    inv sky130_fd_sc_hd__inv_2
+    inv_a sky130_fd_sc_hd__inv_2
+    inv_b sky130_fd_sc_hd__inv_2
     nand2 sky130_fd_sc_hd__nand2_2
     nor2 sky130_fd_sc_hd__nor2_2
     and2_a sky130_fd_sc_hd__and2_2
     and2_b sky130_fd_sc_hd__and2_2
-    or2 sky130_fd_sc_hd__or2_2
+    or2_a sky130_fd_sc_hd__or2_2
     mux2_a sky130_fd_sc_hd__mux2_2
     mux2_b sky130_fd_sc_hd__mux2_2
+    mux2_c sky130_fd_sc_hd__mux2_2
     xor2 sky130_fd_sc_hd__xor2_2
     buf sky130_fd_sc_hd__buf_4
     delay sky130_fd_sc_hd__dlygate4sd3_1
@@ -44,3 +46,4 @@ set spare_mix {
 set spare_tie_cell sky130_fd_sc_hd__conb_1
 set spare_keepout {0 515 340 615}
 set spare_keepout_margin 20
+set spare_distance_limit 700
