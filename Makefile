@@ -481,7 +481,8 @@ release-identity-case:
 	fi
 
 # Every level from the sources: layout, views, sign-off of both kits, then the project's checks
-# The 1.0 level first, as released, then the 1.1 level on its database, then the 100 MHz grade
+# The 1.0 level first, as released, then the 1.1 level on its database, then the 100 MHz grade's base with its
+# spares, then the CLEAR change made on the base with spares alone
 signoff: designs final handoff signoff/$(TOP)_power.toml $(BUILD)/synth_ihp/$(TOP).def
 	status=0; \
 	$(SIGNOFF_FULL) || status=1; \
@@ -494,6 +495,9 @@ signoff: designs final handoff signoff/$(TOP)_power.toml $(BUILD)/synth_ihp/$(TO
 	$(MAKE) g100-signoff || status=1; \
 	$(MAKE) g100-checks || status=1; \
 	$(MAKE) g100-ihp-checks || status=1; \
+	$(MAKE) meco-signoff || status=1; \
+	$(MAKE) meco-checks || status=1; \
+	$(MAKE) meco-ihp-checks || status=1; \
 	exit $$status
 
 ci:
