@@ -14,11 +14,16 @@ The block is written in Verilog and implemented on sky130 (sky130_fd_sc_hd)
 with eight SRAM macros. The same RTL is synthesized for IHP SG13G2 as a
 reference netlist only. The ports, registers and answers that you can observe
 from outside are given in the *Mitosis-CRE interface* document. This document
-covers the design behind them, in release 1.2. Release 1.1 adds the
+covers the design behind them, in release 1.4. Release 1.1 adds the
 FIRST_ERROR register to release 1.0 as a change to the 1.0 layout (see
 Release 1.1 change below). Release 1.2 adds a 100 MHz speed grade of the 1.1
-block, the level ``mitosis_cre_100`` (see Release 1.2 grade below). Releases
-1.0 and 1.1 stay at 80 MHz as they were.
+block, the level ``mitosis_cre_100`` (see Release 1.2 grade below), and
+release 1.3 changes the grade's ingress at the capture port (Release 1.3
+grade). Release 1.4 builds the grade again, with the same RTL, as a base that
+holds spare cells (Spare cells), and makes a change on that base in metal
+alone, the level ``mitosis_cre_100_meco``, in which a CLEAR also clears
+DISCARD_COUNT and BURST_COUNT (Release 1.4 change). Releases 1.0 and 1.1 stay
+at 80 MHz as they were.
 
 .. list-table:: Top-level parameters
    :header-rows: 1
@@ -325,7 +330,8 @@ when MODE.ALIGNED is 0 or ``search_forced`` is 1. In search mode it discards
 samples until a sample's chain index differs from that of the previous
 discarded sample, and it takes that sample as sample 0 of a burst. The first
 sample after a start is always discarded in search mode. DISCARD_COUNT counts
-the discarded samples and is cleared at each start. With ALIGNED = 1 and
+the discarded samples and is cleared at each start, and at the level of
+release 1.4 also by CLEAR (section Release 1.4 change). With ALIGNED = 1 and
 ``search_forced`` = 0, the first sample after start is sample 0.
 
 Note that a stream of one chain does not change its index, so the search does
@@ -566,7 +572,8 @@ while the core is in reset, and every gate is open while scan_en is 1.
      - Handed work by
      - Holds work while
    * - Ingress
-     - RUNNING, a start, or cap_ready still 1 in the cycle after a stop
+     - RUNNING, a start, or cap_ready still 1 in the cycle after a stop,
+       and at the level of release 1.4 the core's clear pulse
      - A sample sits in the skid buffer or is being written, or a capture
        buffer is filling or full
    * - Correlator
@@ -989,6 +996,14 @@ layout therefore keeps every capture path from repair and gives an input one
 buf_1, at its load, only where its hold slack at ff is under 0.02 ns. In the
 release layout only ``cap_valid`` got one.
 
+The trigger is read on the flow's timing. In release 1.3 the sign-off read
+17 ps less hold on the capture inputs than the flow (+0.035 ns against
++0.052 ns on ``cap_data[11]``, runs s19 and g17), so an input just above the
+trigger keeps about 3 ps at sign-off. The base of release 1.4 keeps the step
+and its trigger of 0.02 ns. The sign-off hold of every capture input at ff is
+compared with the flow's figure on that base, and the largest difference is
+TBD(run s21).
+
 ``cap_ready`` leaves ``cap_ready_reg``. Its clock-to-output, port buffer and
 wire must fit in the same 1.9 ns less the uncertainty and the derates. The
 register is placed at the west pin as an sdfrtp_1, which drives only the
@@ -1039,9 +1054,17 @@ gives ``cap_ready`` about +0.25 ns against any reference.
      - +0.255 ns
      - +0.084 ns
      - Flow extraction
+   * - Base of release 1.4, capture inputs
+     - TBD(run s21)
+     - TBD(run s21)
+     - Sign-off
+   * - Change of release 1.4, capture inputs
+     - TBD(run s22)
+     - TBD(run s22)
+     - Sign-off
 
-The sign-off figures of the release layout (run g17) are in the run record of
-run s19.
+The sign-off figures of the release 1.3 layout (run g17) are in the run record
+of run s19.
 
 
 Accuracy
@@ -1227,3 +1250,317 @@ The *Mitosis-CRE verification* (section Capture-port change of the
 100 MHz grade) gives the proof and the tests that show the function
 unchanged. Section Timing budgets gives the budgets of the capture port.
 
+
+Spare cells
+===========
+
+Release 1.4 builds the 100 MHz grade again as a base for changes in metal
+alone. Its RTL, constraints, outline, pins, macro positions, clock tree
+settings and capture-port step are those of release 1.3, and the
+specification's locked limits are unchanged. The placement adds clusters of
+spare cells, which a later change can connect through the metal layers while
+every base layer stays as it is. Release 1.3 stays buildable at its release
+commit (52a60ca, release run s20) and is replaced by the base.
+
+Count and mix
+-------------
+
+The spares are sized from the two register changes that the block has seen.
+
+.. list-table:: Register changes that the spares must hold
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - Change
+     - Cells
+     - Units
+   * - FIRST_ERROR, release 1.1
+     - 69 cells, of which 20 flops, 25 MUX2 as hold and select muxes, 4 load
+       terms, 5 decode gates, 11 ORs in the read merge, 2 buffers and a tie
+       cell
+     - Ingress, register bridge
+   * - CLEAR of the counters, release 1.4
+     - A gate on each of the 16 BURST_COUNT inputs (an AND2 with the
+       inverted clear, a MUX2 whose tied-low input the clear selects, or a
+       NAND2 and an inverter), an OR2 and a NOR2 on the start terms of
+       DISCARD_COUNT, an OR2 on the ingress gate's enable, a buffer for the
+       clear pulse, inverters for the inverted clear, and buffers as
+       repeaters to far gates
+     - Ingress
+
+At 100 MHz an x1 driver meets the 1 ns slew limit over about 150 um of wire,
+so the gates of a change must lie within about 150 um of the logic that they
+serve. The clusters within that reach of one unit must then hold the whole
+change in that unit. Three or four clusters lie within reach of the ingress
+counters (in the base, clusters 09 and 11 within 70 um of the counter flops,
+and 08 and 10 at 106 to 120 um). The 1.4 change gates 16 register inputs and
+a few more terms with the clear, so each cluster needs about six gates that
+can do so. A first trial with 13 spares a cluster, four of which could take a
+clear, left slew misses of 2 ns on two x1 drivers that drove gates 300 um
+away.
+
+The first estimate was about 2 % of the cells, some 800, in 60 to 80
+clusters. The six clear-capable gates (two AND2, three MUX2 and a NAND2 with
+its inverters) raised the mix to 15 spares. With 64 clusters, within that
+range, the base holds 960 spares and 64 tie cells, 1,024 cells in all and
+about 2.4 % of the cells.
+
+.. list-table:: Mix of each cluster
+   :header-rows: 1
+   :widths: 14 30 8 48
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - ``inv_a``, ``inv_b``
+     - sky130_fd_sc_hd__inv_2
+     - 2
+     - Inverted clear or select, second stage of a NAND2
+   * - ``nand2``
+     - sky130_fd_sc_hd__nand2_2
+     - 1
+     - Gated input with an inverter after it
+   * - ``nor2``
+     - sky130_fd_sc_hd__nor2_2
+     - 1
+     - Start or clear term of inverted sense
+   * - ``and2_a``, ``and2_b``
+     - sky130_fd_sc_hd__and2_2
+     - 2
+     - Register input gated by an inverted clear, load terms
+   * - ``or2_a``
+     - sky130_fd_sc_hd__or2_2
+     - 1
+     - Added term of an enable, a clear or a read merge
+   * - ``mux2_a`` to ``mux2_c``
+     - sky130_fd_sc_hd__mux2_2
+     - 3
+     - Hold and select muxes, or a tied-low input selected on clear
+   * - ``xor2``
+     - sky130_fd_sc_hd__xor2_2
+     - 1
+     - Compare or count
+   * - ``buf``
+     - sky130_fd_sc_hd__buf_4
+     - 1
+     - Fanout of a new signal, or a repeater to a far gate
+   * - ``delay``
+     - sky130_fd_sc_hd__dlygate4sd3_1
+     - 1
+     - Hold delay
+   * - ``flop``
+     - sky130_fd_sc_hd__sdfrtp_1
+     - 1
+     - Scan flop with reset
+   * - ``diode``
+     - sky130_fd_sc_hd__diode_2
+     - 1
+     - Antenna cure, left open
+   * - ``tie``
+     - sky130_fd_sc_hd__conb_1
+     - 1
+     - The cluster's own LO and HI nets, not a spare
+
+Flops are the scarcest spare, one in each cluster. A change with more than
+about three new flops in one unit, like the ten in each unit of release 1.1,
+cannot be made on the base and needs new base layers. This is a known limit
+of release 1.4.
+
+Placement
+---------
+
+The clusters are placed after global placement and before scan stitching.
+The placed standard cells outside the capture-port keep-out (below) are split
+into 64 groups of equal count, 716 or 717 cells each in the base, by cutting
+the longer side of each group in turn. A cluster is placed beside the cell
+nearest each group's centre of mass, so the clusters follow the logic and few
+go in the empty east part of the core band. Detailed placement then legalizes
+them with the other cells. The base places 2,626,608 um2 of cells against
+2,617,238 um2 in release 1.3, 0.17 % of the core more.
+
+The spacing below is taken between the cluster positions that the placement
+lists (the cell nearest each group's centre), as straight lines from each
+cluster to its nearest neighbour, over the 64 clusters. The median is the
+mean of the 32nd and 33rd of the sorted distances.
+
+.. list-table:: Spare clusters of the base
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Distance to the nearest cluster, median
+     - 100.3 um
+   * - Distance to the nearest cluster, largest
+     - 468.4 um (clusters 62 and 63, by the result port)
+   * - Largest distance from a flop to its nearest cluster centre, macros
+       excluded
+     - 626.4 um (``u_cap_mem0/rdata1_reg[24]``)
+   * - Scan chains
+     - 8 chains of 825 to 826 flops, 6,603 scan flops with the 64 spares
+
+The farthest flop is a wrapper output flop beside its SRAM, away from the
+band's logic. The specification's limit on that distance is 700 um, which
+the floorplan check holds on the placed layout. A change at such a flop must
+drive its wire through spare buffers as repeaters, one for about each 150 um.
+The list of every spare with its place is the *Mitosis-CRE spare cells*.
+
+Keep-out
+--------
+
+No spare cell is placed in the capture-port region, 0 to 340 um in x and 515
+to 615 um in y, widened by 20 um on every side. The region holds the capture
+pins, the port buffers, the capture flops and the 30 capture nets between
+them, whose hold at ff keeps a few tens of ps (section Timing budgets). A
+spare there would bring a change's new wires in among those nets.
+
+Ties and clocks
+---------------
+
+Each cluster has a tie cell of its own (``spare_NN_tie``), so that its tie
+nets stay inside the cluster and a change rewires only the clusters that it
+uses. Every input of a spare gate is on the tie's LO net
+(``spare_NN_zero``), every output is open, and the gates are dont_touch, so
+that repair and resizing leave them alone. The diode is left open, so that an
+antenna cure can take it onto a net.
+
+A spare flop cannot be left tied off like a gate (the design review, finding
+M1). A change in metal alone can add neither a clock branch nor a scan hop,
+so each spare flop is built into the clock tree and the scan chains from the
+start:
+
+- D is on the zero net and RESET_B on the tie's HI net (``spare_NN_one``).
+- CLK is on the gated clock of the unit whose flops are most numerous in the
+  cluster's group. In the base that is the correlator for 30 clusters, the
+  DFT for 13, the peak unit for 10, the averager and the result unit for 3
+  each, the CORDIC and the ring stop for 2 each, and the ingress for 1.
+- SCE is on ``scan_en``, and the flop is stitched into one of the 8 balanced
+  chains with the other flops.
+- The flop is not dont_touch, because the tree builder stops on a dont_touch
+  sink.
+
+The floorplan check holds these rules, the mix, the keep-out and the flop
+distance. The clock-gating check counts a spare flop in the unit whose gate
+clocks it, and the scan flush check stops on a spare flop that no chain
+holds (*Mitosis-CRE verification*, section Spare cells).
+
+
+Release 1.4 change
+==================
+
+In release 1.4 a CLEAR write also clears DISCARD_COUNT and BURST_COUNT, in
+the clk cycle in which it marks the chains fresh. If a burst completes or a
+sample is discarded in that same cycle, the clear wins and the counter reads
+0.
+
+.. list-table:: Counter clears
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Counter
+     - Cleared at, releases 1.0 to 1.3 and the base
+     - Cleared at, release 1.4 change
+   * - DISCARD_COUNT
+     - Core reset, each start
+     - Core reset, each start, CLEAR
+   * - BURST_COUNT
+     - Core reset
+     - Core reset, CLEAR
+
+The change lies in the ingress. The core's clear pulse, which the register
+bridge raises for one clk cycle for each CLEAR, becomes an input of the
+ingress. Both counters sit behind the ingress clock gate, which is closed
+while the ingress is idle, so the pulse also opens that gate. The ring side,
+the crossing of CLEAR and every other register are unchanged. The change is
+kept as an RTL patch and a bench patch, applied after the grade's patches to
+a copy of the sources in ``build/meco``. Neither the 1.1 copy nor the grade's
+copy applies them, so releases 1.0 and 1.1 and the base keep the counters as
+before. The rule was first written as a clear at core reset alone, which left
+out the start (the design review, finding M4).
+
+Change in metal alone
+---------------------
+
+The level ``mitosis_cre_100_meco`` is the base's final layout with the change
+made by connecting spare cells. No cell is added, moved, removed or resized,
+fill included, and the base layers, the clock tree, the ports, pins and
+outline, and met5 and via4 stay as they are. met5 and via4 carry only the
+power grid's top straps and their vias. The layout stage works in two router
+sessions around a splice:
+
+#. The first session reads the base's final DEF. Reading the routed database
+   in that session crashed the router.
+#. It takes a spare buf_4 beside the clear register for the clear pulse. It
+   then gates each BURST_COUNT input, least setup slack first, with the
+   unused AND2, MUX2 or NAND2 that gives the shortest way from the input's
+   driver through the gate to the flop. A gate more than 150 um from the
+   driver is fed through a spare buffer beside the driver. The inputs that
+   take the start pulse in the DISCARD_COUNT logic move to start OR clear
+   through an OR2, or to start NOR clear through a NOR2, and the ingress
+   gate's enable gains the clear through an OR2.
+#. Nets whose li1 or met1 wiring lies on a pin of a used spare are released,
+   because held metal there would leave the router no way into the pin. The
+   stage stops if a clock net or a capture net would be released.
+#. Every other net is held as special wiring of its own shapes. dont_touch
+   does not keep the router from moving neighbours and clock trunks (the
+   design review, finding M2), and held this way the clock nets and the 30
+   capture nets cannot move.
+#. The changed and released nets are routed, and antennas are cured by
+   layer changes alone, so that no diode is needed.
+#. ``scripts/splice_def.py`` puts their wiring into the base's DEF and fails
+   unless the components, pins and supply wiring equal the base's.
+#. The second session reads the spliced DEF, checks antennas and unwired
+   nets, writes the final layout and times it.
+
+The level's sign-off has the grade's locked limits. Its frozen group starts
+from the base's final DEF and keeps the ports, pins, pin order, outline, base
+layers, clock tree, and the layers met5 and via4. Its goals are no cell
+added, moved, removed or resized, and at most 90 nets rerouted, twice the
+estimate of 45 that the run record *m01: CLEAR clears the counters,
+metal-only on the base* wrote before the stage first ran.
+
+.. list-table:: The change on the base
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Estimate (m01)
+     - Trial on the base (flow)
+     - Sign-off
+   * - Spare cells connected
+     - 20 gates
+     - 28 in clusters 08 to 11 and 36
+     - TBD(run s22)
+   * - Nets rerouted
+     - 45
+     - 82 (53 changed, 29 released)
+     - TBD(run s22)
+   * - Cells added, moved, removed, resized
+     - 0
+     - 0
+     - TBD(run s22)
+   * - Setup slack at ss, func
+     -
+     - +0.063 ns (base +0.063 ns), changed paths +0.345 ns
+     - TBD(run s22)
+   * - Setup slack at ss, shift
+     -
+     - +1.223 ns (base +1.633 ns), ``rst_n`` to the ingress gate
+     - TBD(run s22)
+   * - Hold slack at ff, func
+     -
+     - +0.033 ns (base +0.035 ns), changed paths +0.189 ns
+     - TBD(run s22)
+   * - Slew and load misses, antennas, router violations
+     -
+     - 0
+     - TBD(run s22)
+
+In the trial, 13 DISCARD_COUNT inputs took the start term through one OR2 and
+3 through one NOR2, so no DISCARD_COUNT bit needed a gate of its own. The
+nets estimate left out the nets that are released from the spares' pins,
+which came to 29. The shift figure falls on the path from ``rst_n`` through
+the new OR2 to the ingress gate. The *Mitosis-CRE verification* (sections
+Release 1.4 bench and Proofs of the CLEAR change) gives the tests and proofs
+of the rule.
