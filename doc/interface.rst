@@ -3,11 +3,15 @@ Mitosis-CRE interface
 ======================
 
 This document gives everything that you can observe at the ports and registers
-of ``mitosis_cre`` in release 1.1. It is complete enough to verify the block
+of ``mitosis_cre`` in release 1.4. It is complete enough to verify the block
 from. Release 1.1 adds the FIRST_ERROR register to release 1.0 and changes
-nothing else. The register tables name the release of each register. The
-arithmetic behind the results, the clock crossings and the reset lengths are
-derived in the *Mitosis-CRE specification*.
+nothing else. The 100 MHz grade of releases 1.2 to 1.4 has the ports and
+registers of release 1.1. Release 1.4 adds a change of the grade, the level
+``mitosis_cre_100_meco``, in which a CLEAR also clears DISCARD_COUNT and
+BURST_COUNT (section Counters). The register tables name the release of each
+register and of that rule. The arithmetic behind the results, the clock
+crossings and the reset lengths are derived in the *Mitosis-CRE
+specification*.
 
 A transfer on a valid/ready port happens at a rising clock edge where valid and
 ready are both 1. Each output port is driven from a flop and changes only at a
@@ -173,6 +177,9 @@ You bring the block up as follows:
 #. Let the front-end replay the bursts and take the results from the result
    port.
 
+At the level of release 1.4 the CLEAR in step 5 also sets DISCARD_COUNT and
+BURST_COUNT to 0.
+
 To change the configuration or a table, write CTRL with ENABLE = 0, wait for
 CORE_STATUS to show RUNNING = 0 and IDLE = 1, make the changes and enable the
 engine again.
@@ -233,10 +240,11 @@ searches for a burst boundary:
        differs from the previous discarded sample. That sample is sample 0.
        The first sample is always discarded.
 
-DISCARD_COUNT gives the number of discarded samples since the last start. A
-stream of one chain is not framed by the search, so it needs ALIGNED = 1 and
-a start that software makes itself (ENABLE written from 0 to 1). ENABLE counts
-as seen at 0 once it has been 0 for 4 clk cycles after the core reset ends.
+DISCARD_COUNT gives the number of discarded samples since the last start, or
+since the last CLEAR at the level of release 1.4. A stream of one chain is not
+framed by the search, so it needs ALIGNED = 1 and a start that software makes
+itself (ENABLE written from 0 to 1). ENABLE counts as seen at 0 once it has
+been 0 for 4 clk cycles after the core reset ends.
 
 When ENABLE is cleared, the ingress stops accepting samples within a few clk
 cycles, and the burst that it was filling is dropped without a result. Complete
@@ -373,7 +381,9 @@ specified. Addresses are word addresses in addr[11:0].
      - 1 runs the engine. It takes bit 0 of each CTRL write, so write CLEAR
        or ERR_CLEAR together with ENABLE = 1 to keep the engine running.
    * - CLEAR
-     - Writing 1 marks all chains fresh and all peak entries invalid. Reads 0.
+     - Writing 1 marks all chains fresh and all peak entries invalid. From
+       release 1.4, at the level ``mitosis_cre_100_meco``, it also clears
+       DISCARD_COUNT and BURST_COUNT. Reads 0.
    * - ERR_CLEAR
      - Writing 1 clears CHAIN_ERROR, CONFIG_ERROR, TABLE_ERROR and
        FIRST_ERROR. Reads 0.
@@ -415,14 +425,15 @@ WIN_OFFSET then.
    * - 0x101
      - DISCARD_COUNT
      - ro
-     - 1.0
+     - 1.0, CLEAR 1.4
      - [15:0] samples discarded by the framing search since the last start,
-       saturating at 0xFFFF
+       or since the last CLEAR in release 1.4, saturating at 0xFFFF
    * - 0x102
      - BURST_COUNT
      - ro
-     - 1.0
-     - [15:0] complete bursts since core reset, wrapping
+     - 1.0, CLEAR 1.4
+     - [15:0] complete bursts since core reset, or since the last CLEAR in
+       release 1.4, wrapping
    * - 0x103
      - FIRST_ERROR
      - ro
@@ -449,6 +460,37 @@ CHAIN_ERROR, CONFIG_ERROR and TABLE_ERROR are sticky until ERR_CLEAR or core
 reset. After a core reset with ENABLE at 0, CORE_STATUS reads RUNNING = 0 and
 IDLE = 1 with no error set, both counters read 0 and FIRST_ERROR reads 0.
 In release 1.0, address 0x103 is not listed and is answered with error = 1.
+
+Counters
+--------
+
+DISCARD_COUNT and BURST_COUNT count in the core and are read through a
+core-side access.
+
+.. list-table:: Counter rules
+   :header-rows: 1
+   :widths: 18 30 26 26
+
+   * - Counter
+     - Counts
+     - Cleared in releases 1.0 to 1.3 and the 1.4 base
+     - Cleared in the release 1.4 change
+   * - DISCARD_COUNT
+     - Each sample that the framing search discards, saturating at 0xFFFF
+     - Core reset, each start
+     - Core reset, each start, CLEAR
+   * - BURST_COUNT
+     - Each complete burst, wrapping after 0xFFFF
+     - Core reset
+     - Core reset, CLEAR
+
+In the release 1.4 change a CLEAR clears both counters in the clk cycle in
+which it reaches the core and marks the chains fresh. A sample discarded or a
+burst completed in that same cycle is not counted, so the counter reads 0,
+and the burst still gives its result words. Anything counted after that cycle
+counts from 0. The CLEAR acts whether the engine runs, drains or is stopped
+and idle. In the other releases and in the base, a CLEAR leaves both counters
+as they are.
 
 First error
 -----------
@@ -570,6 +612,13 @@ Where requests meet
        core
      - The mismatch wins. CHAIN_ERROR stays 1, and FIRST_ERROR holds this
        mismatch with VALID = 1, whether or not it held an earlier one.
+   * - A burst that completes, or a sample that the search discards, in the
+       clk cycle in which CLEAR reaches the core (release 1.4 change)
+     - The CLEAR wins. BURST_COUNT or DISCARD_COUNT reads 0 after it, and
+       the burst's words are still sent, folded fresh.
+   * - ENABLE set and CLEAR written in one CTRL write (release 1.4 change)
+     - Both counters count from 0 after the later of the start and the
+       CLEAR to reach the core.
    * - A mismatching sample in the first clk cycle after the core reset ends
      - Cannot happen. After a core reset the engine is stopped, and no sample
        is accepted before it starts. The first sample after a start opens a
