@@ -10,7 +10,8 @@ Each fix is now part of the *Mitosis-CRE specification* and the
 *Mitosis-CRE interface*. Later work on releases 1.0 and 1.1 added checks,
 changed the flow and wrote the hand-off views, and none of it changed the
 architecture, so the table has no rows after R4. The findings on the plan of
-the 100 MHz grade are in section Release 1.2. The testbench runs are named by
+the 100 MHz grade are in section Release 1.2, and those on its spare cells and
+the CLEAR change in section Release 1.4. The testbench runs are named by
 their ``test=`` argument, and the flow items by the check that shows them.
 
 .. list-table::
@@ -288,3 +289,89 @@ grade). The limits are unchanged.
        select, on the unit's gated clock.
      - The sign-off's clocks group (port skew, clock-pin slew at tt) and the
        clock-gating check of the ingress (runs s19 and s20)
+
+
+Release 1.4
+===========
+
+Findings M1 to M4 concern the spare cells of the grade's base and the CLEAR
+change that release 1.4 makes on it in metal alone. Each fix is part of the
+*Mitosis-CRE specification* (sections Spare cells and Release 1.4 change) and
+the *Mitosis-CRE interface* (section Counters). The limits are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - High
+     - A spare flop with its clock tied off stops the scan stitcher and fails
+       the clock-gating check. Clocking it later, when a change needs it,
+       adds a sink to the clock tree, which a change in metal alone must not
+       do. Spare flops left off the scan chains fail the floorplan check's
+       chain count. As cells at the top of the netlist, the clock-gating
+       check reported them as 64 unknown units.
+     - Each spare flop is clocked from the gated clock of the unit whose
+       flops are most numerous in its cluster's group, takes SCE from
+       ``scan_en``, D from the cluster's zero net and RESET_B from its one
+       net, and is stitched into a chain. It is not dont_touch, because the
+       tree builder stops on a dont_touch sink. The clock-gating check counts
+       a spare flop in the unit whose gate clocks it and fails one behind no
+       unit's gate.
+     - The base's floorplan check with its 8 chains of 825 to 826 flops and
+       the spare items, the scan flush of the final netlist with the spare
+       flops counted, and the clock-gating check, each with its bad case
+       (``g100-spare-floorplan-case``, ``g100-spare-scan-shift-case``,
+       ``spare-clock-gating-case``), on the base of run TBD(run s21)
+   * - M2
+     - Medium
+     - When the router reroutes a change's nets, it also moves neighbours
+       and clock trunks, and dont_touch does not stop it. The capture port's
+       hold at ff is thin (+0.035 ns in run s19), so a moved capture net or
+       capture clock trunk can break it.
+     - The layout stage holds every unchanged net as special wiring of its
+       own shapes, releases only the nets whose li1 or met1 wiring lies on a
+       used spare's pin, and stops if one of them is a clock or capture net.
+       No spare is placed in the capture-port region. The splice fails unless
+       the components, pins and supply wiring equal the base's.
+     - The sign-off of the level ``mitosis_cre_100_meco``, with its frozen
+       group (base layers, clock tree, pins, met5 and via4 against the base's
+       final DEF) and its goals (no cell changed, at most 90 nets
+       rerouted), and the capture-port path report after the change (``make
+       meco-capture-paths``), run TBD(run s22)
+   * - M3
+     - Medium
+     - The ring clock is asynchronous to clk, so the bench cannot place a
+       CLEAR in the clk cycle in which a burst completes. A design that
+       reads BURST_COUNT = 1 after a CLEAR and a completion in one cycle
+       passes every bench test. The grade's ingress proof against release
+       1.1 fails at the first CLEAR, because the counters then differ, so it
+       no longer shows the rest of the ingress unchanged.
+     - A property proof on the changed ingress shows both counters at 0
+       after every clk edge that takes a CLEAR, with covers of a CLEAR that
+       meets a discard and a burst end. A second proof shows the changed
+       ingress with CLEAR held low equal to the grade's at every output in
+       every cycle from reset. The bench sweeps a burst's completion across
+       the CLEAR's cycle.
+     - ``make meco-clear-proof`` and ``make meco-equal-proof``, their bad
+       copies (``-case``, failing on ``cleared_burst_count`` and
+       ``equal_cap_ready``), and the bench's ``clear`` and
+       ``clear_counters`` runs, ``clear_counters_sweep`` above all
+   * - M4
+     - Low
+     - The plan of the change said that only a core reset clears the
+       counters. DISCARD_COUNT is also cleared at each start, so a change or
+       a bench written from the plan would drop that clear, and the discards
+       of one run would be counted into the next.
+     - The specification and the interface give the clears of each counter
+       in a table: DISCARD_COUNT at core reset, at each start and at CLEAR,
+       BURST_COUNT at core reset and at CLEAR.
+     - The specification (section Release 1.4 change), the interface
+       (section Counters), and the bench's restart tests
+       (``clear_counters_idle``, which reads DISCARD_COUNT 0 and BURST_COUNT
+       kept after a restart, and ``disable``, ``framing`` and ``drain``)
