@@ -26,6 +26,16 @@ RTL patch. ``make eco-sources`` builds both in ``build/eco/src``, and
 ``designs/mitosis_cre_eco.json``. The 1.1 bench adds one run, ``first_error``,
 and checks FIRST_ERROR in every run.
 
+Release 1.4 makes a CLEAR clear DISCARD_COUNT and BURST_COUNT at the level
+``mitosis_cre_100_meco``. Its bench is the grade's bench with
+``meco/clear_counters_tb.patch`` applied after the RTL patch
+``meco/clear_counters_rtl.patch``, both built in ``build/meco/src`` by ``make
+meco-sources``. ``signoff/mitosis_cre_100_meco.toml`` signs off the level with
+the runs of ``designs/mitosis_cre_100_meco.json``. The 1.4 bench changes the
+counters of the ingress model in every run and adds five runs (section
+Release 1.4 bench). Two proofs, the mutants of the change and the checks of
+the spare cells follow it.
+
 Testbench
 =========
 
@@ -506,7 +516,9 @@ Running the bench
 The bench runs from the repository root, once for each entry of the
 ``plusargs`` list in ``designs/mitosis_cre.json``, or in
 ``designs/mitosis_cre_eco.json`` for release 1.1, which adds ``first_error``
-as the twelfth run. The sign-off adds
+as the twelfth run, or in ``designs/mitosis_cre_100_meco.json`` for the
+release 1.4 change, which adds ``clear_counters`` as the thirteenth. The
+sign-off adds
 ``+period_ns=12.5`` last. ``make sim`` runs every entry in the 4-state
 simulator, and the sign-off's bench check builds the same files in Verilator
 (``--binary --timing``). The tools that run each step are listed in the
@@ -947,3 +959,404 @@ Changes that equal the grade at the ports are not mutants and are not in the
 set. ``cap_valid_reg`` loaded with ``cap_valid && cap_ready_reg`` gives the
 same ``in_valid``, and ``in_data`` loaded in every cycle or on ``cap_valid``
 holds the same word whenever ``in_valid`` is 1.
+
+Release 1.4 bench
+=================
+
+In release 1.4 a CLEAR write also clears DISCARD_COUNT and BURST_COUNT, in
+the clk cycle in which it marks the chains fresh. The 1.4 bench was written
+from that rule in the *Mitosis-CRE specification* and the register map of
+the *Mitosis-CRE interface*, and it reaches nothing inside ``dut`` beyond the
+ports.
+
+Counters in the ingress model
+-----------------------------
+
+The ingress model clears both counts at each CLEAR, besides a core reset
+(both counts) and a start (DISCARD_COUNT alone). The bench cannot see the clk
+cycle in which a CLEAR reaches the core, because ``ring_clk`` is asynchronous
+to ``clk``. The model therefore opens a window when the CLEAR write is sent
+and closes it 12 clk cycles after the ring master sees the write served. A
+burst that completes or a sample that is discarded inside the window may be
+cleared or kept. Anything counted before the window is cleared, and anything
+after it counts.
+
+.. list-table:: Reads of either counter
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Accepted answers
+   * - No window open, nothing counted while the read is on its way
+     - The model's count
+   * - Counts taken inside a CLEAR window
+     - The count after the window, plus any number from 0 to the counts
+       taken inside it
+   * - Counts taken while the read is on its way
+     - Any value from the count when the read was sent to the count when it
+       was answered
+
+Once the window has closed, the answer to a read with nothing counted on its
+way settles the model on that value, and later reads are exact again. A miss
+on a range reads ``BURST_COUNT 3, expected 0 to 1``, and a miss on an exact
+count keeps the form ``BURST_COUNT 3, expected 0``. The ``clear`` run now
+also reads both counters after each of its two CLEARs and at the end.
+
+Runs of the change
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Run
+     - Drives
+     - Checks
+   * - ``clear_counters_idle``
+     - BURST_LEN 300, ALIGNED 0. A start in the middle of a burst and two
+       bursts, then a stop and a start with nothing offered, then a start in
+       mid-burst and one burst. A CLEAR with the engine stopped and idle.
+       Then a start in mid-burst and two bursts.
+     - After the restart DISCARD_COUNT reads 0 and BURST_COUNT keeps 2, and
+       after the next burst they read the new discards and 3. After the
+       CLEAR both read 0 and the peak table is invalid. After the next start
+       they read the new discards alone and 2.
+   * - ``clear_counters_filling``
+     - BURST_LEN 320, ALIGNED 0. A start in mid-burst, two bursts and 40 to
+       120 samples of a third, held until the first two bursts have sent
+       their words. The front-end then runs on and a CLEAR is written at
+       once, about 200 samples before the burst completes. Two bursts
+       follow.
+     - Before the CLEAR the counts are 2 and the discards, and right after
+       it both read 0. BURST_COUNT may read 1 only if the burst completed
+       after the read was sent, which fails the run. At the end BURST_COUNT
+       reads 3 and DISCARD_COUNT 0.
+   * - ``clear_counters_framing``
+     - BURST_LEN 320, ALIGNED 0. Two bursts behind a search and a stop. A
+       start on a stream of one chain (two bursts' worth), held after 80 to
+       200 discards. A CLEAR with the search held. Then a CLEAR written from
+       a falling ``ring_clk`` edge while 48 samples are released, one in each
+       clk cycle, so that discards run through its window. Then the rest of
+       the stream and two bursts of other chains.
+     - With the search held both counters read 0 after the CLEAR. After the
+       second CLEAR DISCARD_COUNT lies between the discards after the window
+       and 48, and a reading of 0 or 48 fails the run, because the CLEAR then
+       missed the stream. At the end DISCARD_COUNT is the settled value plus
+       the rest of the stream, and BURST_COUNT is 2.
+   * - ``clear_counters_sweep``
+     - BURST_LEN 288, ALIGNED 1, no gaps and no result stalls. At each of 16
+       offsets, two bursts and all but the last sample of a third, with the
+       pipeline drained. A CLEAR is written from a falling ``ring_clk`` edge
+       and the last sample is released ``offset + 1`` rising clk edges later,
+       so the completion steps one clk cycle at a time from before the CLEAR
+       to after it.
+     - BURST_COUNT reads at least 2 before each race and 0 or 1 after it,
+       never the old count or the old count plus 1. DISCARD_COUNT reads 0.
+       The sweep must step from 0 to 1 between two neighbouring offsets,
+       which shows that it crossed the CLEAR's clk cycle. The result words
+       and the peak table follow the model, with the racing burst folded
+       fresh.
+   * - ``clear_counters``
+     - The four runs above in one, after all four reference sequences are
+       loaded, with a stop and a CLEAR between them so that each part starts
+       from counts of 0
+     - As in each part
+
+The design description of the level lists ``clear_counters`` as its
+thirteenth run, so the sign-off's bench check runs the four parts through it.
+The sweep counts its offsets as the ``first_error`` races do, so each offset
+keeps its place against the crossing while the phase of ``ring_clk`` walks.
+In every sweep that was run (seeds 1 to 16, at 12.5 ns and at 10 ns) the
+count stepped from 0 to 1 once, between offsets 6 and 7, 7 and 8, or 8 and 9,
+and every completion fell inside the CLEAR's window.
+
+Limits of the 1.4 bench
+-----------------------
+
+* The bench cannot place a CLEAR in the clk cycle of a burst's completion or
+  of a discard. The sweep shows that the count is 0 or 1 around the
+  completion, but a design in which the completion won in that one cycle
+  would answer the same. That the CLEAR wins rests on the CLEAR property
+  below (the design review, finding M3).
+* The window of 12 clk cycles after the answer is a margin of the bench. It
+  is wider than the crossing of CLEAR (a pulse of one ``ring_clk`` cycle
+  through a two-flop synchronizer), so a CLEAR that acted a few cycles late
+  would still pass.
+* ENABLE set and CLEAR written in one write is not driven. Both clear
+  DISCARD_COUNT, so only BURST_COUNT could show a difference.
+* DISCARD_COUNT saturation is still not driven, so a CLEAR of a saturated
+  count is not tested.
+
+Results of the 1.4 bench
+------------------------
+
+Each run below was simulated in the four-state simulator with the options of
+the ``simulate`` rule (``+period_ns=12.5``, two threads), on a copy of the
+sources with the grade's patches, the 1.4 RTL patch and the bench patch.
+
+.. list-table:: The 1.4 bench on the 1.4 RTL
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Run
+     - Simulated time
+     - Run time
+     - Result
+   * - ``clear_counters``
+     - 1.44 ms
+     - 0.7 s
+     - BENCH PASS
+   * - ``clear_counters_idle``
+     - 0.38 ms
+     - 0.4 s
+     - BENCH PASS
+   * - ``clear_counters_filling``
+     - 0.36 ms
+     - 0.4 s
+     - BENCH PASS
+   * - ``clear_counters_framing``
+     - 0.35 ms
+     - 0.4 s
+     - BENCH PASS
+   * - ``clear_counters_sweep``
+     - 0.97 ms
+     - 0.7 s
+     - BENCH PASS
+
+The twelve runs of the grade's description also pass on the 1.4 RTL with the
+1.4 bench, each in under 1 s. The four parts passed with seeds 1 to 12 at
+12.5 ns and 1 to 16 at 10 ns, ``clear_counters`` with seeds 1 to 10 at both
+periods, and all five on the probe bench with the seed from the run's name.
+In Verilator (``--binary --timing``) the five new runs and the twelve others
+pass and print the same progress lines as in the four-state simulator.
+
+On the grade's 1.3 RTL, which keeps the counts across a CLEAR, the same bench
+fails each new run and the ``clear`` run, and passes the other eleven.
+
+.. list-table:: The 1.4 bench on the 1.3 RTL
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - Run
+     - Result
+     - First miss
+   * - ``clear``
+     - BENCH FAIL, 3 misses
+     - ``BURST_COUNT 13, expected 1``
+   * - ``clear_counters_idle``
+     - BENCH FAIL, 3 misses
+     - ``BURST_COUNT 3, expected 0``
+   * - ``clear_counters_filling``
+     - BENCH FAIL, 4 misses
+     - ``BURST_COUNT 2, expected 0``
+   * - ``clear_counters_framing``
+     - BENCH FAIL, 8 misses
+     - ``BURST_COUNT 2, expected 0``, then ``DISCARD_COUNT 174, expected
+       31 to 48``
+   * - ``clear_counters_sweep``
+     - BENCH FAIL, stopped after 20 misses
+     - ``BURST_COUNT 3, expected 0 to 1``
+   * - ``clear_counters``
+     - BENCH FAIL, stopped after 20 misses
+     - ``BURST_COUNT 3, expected 0``
+
+The sign-off's function checks of the level have not run yet.
+
+.. list-table:: Function checks of the release 1.4 change
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Result
+   * - Bench, all 13 runs of the level's description
+     - TBD(run s22)
+   * - Coverage, main bench alone and with the probe bench
+     - TBD(run s22)
+   * - Mutants over all modules, in control logic
+     - TBD(run s22)
+   * - Gate-level runs of the main bench
+     - TBD(run s22)
+   * - Mutants of the change (``make meco-mutants``)
+     - TBD(make meco-mutants)
+
+Proofs of the CLEAR change
+==========================
+
+The bench cannot show that a CLEAR wins over a burst end or a discard in its
+own clk cycle, and the grade's ingress proof against release 1.1 fails at the
+first CLEAR, because the counters then differ. Two proofs take their place,
+each in SymbiYosys with the engine ``abc pdr`` in prove mode on one process,
+with the functional model of the clock-gate cell that the grade's ingress
+proof uses. Each target stops its run after 900 s, counts only the status
+PASS as proved, and fails if the model holds fewer assertions than its
+property file names.
+
+``make meco-clear-proof`` proves the CLEAR property on the changed ingress.
+``rst_n`` is low in the first step and free after it. After every clk edge
+that took a CLEAR outside reset, ``discard_count`` and ``burst_count`` must
+read 0 (assertions ``cleared_discard_count`` and ``cleared_burst_count``). A
+second ingress with CLEAR tied low runs beside the first and shows what the
+counters would have taken without the CLEAR. The target then runs two covers
+(``smtbmc yices``, depth 80) and fails unless both are reached: a first CLEAR
+that meets a discard, and one that meets a burst end, each over a count above
+0. The covers show that the property judges the race that the bench cannot
+place.
+
+``make meco-equal-proof`` proves the changed ingress with CLEAR held low equal
+to the grade's ingress. The target copies both as ``ingress_grade`` and
+``ingress_release_1_4`` and stops if their ``clock_gate`` files differ. The
+miter ``meco/equal_miter.sv`` drives both from the same free inputs and
+asserts each of the 13 output ports equal at every step, so with CLEAR low the
+change leaves the ingress as it was.
+
+Each proof has a bad copy, and its ``-case`` target passes only if the proof
+ends in FAIL with a counterexample on the assertion that the patch names. A
+pass, an error, an undecided run or a failure on another assertion fails the
+case.
+
+.. list-table:: Bad copies of the proofs
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Target
+     - Bad copy
+     - Must fail on
+   * - ``meco-clear-proof-case``
+     - ``tests/cases/clear_counters_proof_bad.patch``, in which BURST_COUNT
+       takes the clear ahead of the burst end, so a burst that completes in
+       the CLEAR's cycle still counts
+     - ``cleared_burst_count``
+   * - ``meco-equal-proof-case``
+     - ``tests/cases/clear_counters_equal_bad.patch``, in which the ingress
+       gate's enable takes CLEAR in place of ``running``, so with CLEAR low
+       the gate stays shut when a run begins on an idle ingress
+     - ``equal_cap_ready``
+
+The four jobs were run by hand on one process each, with the files that the
+targets copy, on the grade's ingress of release 1.3 and on the same ingress
+with the 1.4 RTL patch applied:
+
+.. list-table:: Proof runs
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Job
+     - Result
+     - Run time
+   * - CLEAR property
+     - PASS, pdr converged at frame 5. Both covers reached at step 8.
+     - under 1 s each
+   * - CLEAR property, bad copy
+     - FAIL, ``cleared_burst_count`` at step 6
+     - 1 s
+   * - Equal with CLEAR low
+     - PASS, pdr converged at frame 38
+     - 15 s
+   * - Equal with CLEAR low, bad copy
+     - FAIL, ``equal_cap_ready`` at step 2
+     - 1 s
+
+The targets themselves, with their checks of the assertion count and the
+covers, are in CI. Their results there are TBD(CI).
+
+Mutants of the CLEAR change
+===========================
+
+Each mutant of the change is a patch of one changed line of the 1.4 ingress
+in ``tests/cases/clear_counters_mutant_*.patch``, written in the form of the
+1.1 mutants, which names the bench run that must catch it and the miss that
+it must report. ``make meco-mutants`` first runs each named run on the
+unchanged 1.4 copy, which must pass, and then each mutant on a fresh copy,
+which must end in ``BENCH FAIL`` with its named miss. A mutant that no bench
+run can tell apart, such as one that lets a burst end win in the CLEAR's own
+cycle, names a proof instead (``Run: proof meco-clear-proof`` or ``Run: proof
+meco-equal-proof``). The target then runs that proof's bad-copy case on the
+mutant, and counts it caught only when the proof fails it with a
+counterexample on the assertion that the patch names. A survivor, a run that
+ends without a verdict, or a failure without the named miss fails the target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Mutant
+     - Run
+     - Result
+   * - TBD(make meco-mutants)
+     - TBD(make meco-mutants)
+     - TBD(make meco-mutants)
+
+Spare cells
+===========
+
+The spare cells of the base (the *Mitosis-CRE specification*, section Spare
+cells) are held by three of the project's checks and by the spare list. Each
+has bad cases that must fail. The floorplan and scan flush cases read the
+placed grade, and the other two need no layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Check
+     - Rule for the spares
+     - Bad case, which must fail
+   * - Floorplan check, at a level that sets ``spare_clusters``
+     - 64 clusters, each with the mix of 15 spares and its tie. Ties
+       dont_touch with LO on the cluster's zero net and HI on its one net.
+       Gates dont_touch with every input on the zero net, diodes open. Spare
+       flops with D on the zero net, RESET_B on the one net, SCE from the
+       ``scan_en`` tree, CLK from a unit's gated clock, and each on a chain.
+       No spare in the capture-port keep-out. The farthest flop within the
+       level's ``spare_distance_limit``, and a level that sets no limit
+       fails.
+     - ``g100-spare-floorplan-case``. ``tests/cases/spare_bad.tcl`` plants
+       one fault for each item in a copy of the grade's placed database: a
+       spare flop on ``clk``, a flop's D tied high, a gate released from
+       dont_touch, a gate removed, a flop taken off its chain, a flop's SCE
+       on the zero net, a tie's outputs swapped, the last cluster removed,
+       every spare moved to the middle of the core, and a spare inverter
+       moved into the keep-out. Each fault must fail its own item.
+   * - Clock-gating check
+     - A spare flop counts in the unit whose gate clocks it, and one behind
+       no unit's gate is a fault. The report lists the spare flops of each
+       unit.
+     - ``spare-clock-gating-case``. A netlist whose spare flops sit behind
+       the ingress and ring stop gates but for one on the free clock must
+       fail on that spare alone.
+   * - Scan flush check
+     - Reports the spare flops of each chain, and stops before it simulates
+       on a spare flop of the netlist that no listed chain holds, because no
+       flush would reach it.
+     - ``g100-spare-scan-shift-case``. The grade's placed chain listing
+       without its first spare flop.
+   * - Spare list (``make spare-list``)
+     - The *Mitosis-CRE spare cells* is written from the base's final DEF,
+       with the spares that the change's DEF connected. It stops on a
+       missing file, a DEF without spares, a cluster whose mix differs from
+       the others, a spare that is connected in the base, and a spare that
+       the change added, moved, dropped or resized.
+     - ``spare-list-case``. ``tests/cases/spare_list_no_spares.def`` and
+       ``tests/cases/spare_list_odd_mix.def``, a cluster with an inv_1 where
+       the others have an inv_2.
+
+The four cases are in CI. On the placed base the placement reported 960
+spares in 64 clusters and the farthest flop 626.4 um from its nearest
+cluster, and the chains hold 6,603 scan flops in 8 chains of 825 to 826 with
+the 64 spare flops. The checks' results on the base are these:
+
+.. list-table:: Spare checks on the base
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - Floorplan check, spare items, farthest flop as the check measures it
+     - TBD(run s21)
+   * - Clock-gating check, spare flops per unit
+     - TBD(run s21)
+   * - Scan flush of the final netlist, spare flops per chain
+     - TBD(run s21)
+   * - Spare list, spares used by the change
+     - 28 spares in 5 clusters on the trial of the change, TBD(run s22) on
+       the signed-off change
