@@ -22,7 +22,8 @@ outline and keep-outs, and every check in the table runs on each. The 1.1
 block differs from 1.0 only in the FIRST_ERROR register and in the lengths
 of two scan chains (see Scan). Release 1.2 adds a 100 MHz grade of the 1.1
 block with views of its own, and section The 100 MHz grade gives what your top
-changes to use it.
+changes to use it. Release 1.4 builds the grade again with spare cells and
+adds a change of it in metal alone (section Release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -449,3 +450,95 @@ final-netlist proof, clock gating (ingress 201 of 201 flops), the SRAM address
 slew (worst 0.0379 ns), the scan flush of 8 chains of 817 to 818 flops, and the
 result streams, cycle for cycle equal to those of the grade's own and the 1.1
 IHP netlists.
+
+
+Release 1.4
+===========
+
+Release 1.4 builds the 100 MHz grade again from the RTL of release 1.3 as a
+base with spare cells, and replaces the 1.3 grade, which stays buildable at
+its release commit (52a60ca, release run s20). The base has the function,
+ports, pins, pin order, outline and port budgets of the 1.3 grade, so your
+top takes its views in place of the 1.3 views with no other change. Releases
+1.0 and 1.1 are unchanged.
+
+On the same base, release 1.4 also brings a change in metal alone, the level
+``mitosis_cre_100_meco``, in which a CLEAR also clears DISCARD_COUNT and
+BURST_COUNT. You use either the base or the change.
+
+The base
+--------
+
+``make g100-handoff`` writes the base's views to ``build/g100/handoff``, with
+the same files as for the 1.3 grade (section Views of the grade). Its
+netlist, placement, clock tree and scan chains are its own. The base holds
+960 spare cells in 64 clusters, each with a tie cell of its own. The spares
+lie inside the block under its obstructions, and none of them reaches a pin.
+Each spare flop is clocked from a unit's gated clock and sits on a scan
+chain, where it shifts like any other flop. In functional mode it loads 0
+and drives only the next flop of its chain. The 8 chains hold 825 or 826
+flops each, the 64 spare flops included, so a full shift takes 826 ``clk``
+cycles. Take the order from the base's chain report.
+
+The *Mitosis-CRE spare cells* lists every spare with its cluster, kind,
+cell, instance and place, and marks the spares that the change connected.
+You need it only for a later change of the block in metal alone. The
+*Mitosis-CRE specification* (section Spare cells) gives the count, the mix
+and the rules behind them.
+
+Register behaviour of the change
+--------------------------------
+
+In the change a CLEAR write marks all chains fresh and all peak entries
+invalid, as before, and also sets DISCARD_COUNT and BURST_COUNT to 0 in the
+same clk cycle. A burst that completes or a sample that is discarded in that
+cycle is not counted. Every other register, the ring side and the crossing
+of CLEAR are as in the base. If your software uses BURST_COUNT as a count
+since core reset, read it before each CLEAR. The *Mitosis-CRE interface*
+(section Counters) gives the rules.
+
+Changes at your top for the change
+----------------------------------
+
+The change keeps every cell of the base where it is and connects spares in
+metal alone, so your floorplan does not change. Swap the views that the new
+wiring changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 38
+
+   * - Item
+     - Base
+     - Change
+   * - Ports, pins, pin order, outline
+     - Those of the 1.3 grade
+     - The base's, held by the sign-off's frozen group
+   * - Abstract (LEF)
+     - ``build/g100/handoff``
+     - The base's pins and outline. Use either file.
+   * - Netlist, DEF, GDS
+     - ``build/g100/handoff``
+     - New, in ``build/meco/handoff`` (``make meco-handoff``)
+   * - SPEF, SDC, Liberty models
+     - ``build/g100/handoff``
+     - New, in ``build/meco/handoff``
+   * - Clock tree, scan chains
+     - The base's
+     - The base's, unchanged
+   * - IHP reference
+     - The grade's, ``build/g100/synth_ihp``
+     - Its own, from the 1.4 RTL, in ``build/meco/synth_ihp`` (``make
+       meco-ihp``), with its function and logic sign-off (``make
+       meco-ihp-checks``)
+   * - Clocks and port budgets
+     - 10 ns, 8.1 ns capture, 5.6 ns result
+     - The same
+
+Time the change with its own hand-off SDC, SPEF and models, because the
+changed nets alter paths through the ingress and the register bridge. Its
+clock nets are held as they were, so its clock latency is the base's. The
+change's figures at sign-off are TBD(run s22), and the result streams of its final netlist are compared with its own IHP
+netlist by the checks of ``make meco-checks``, TBD(run s22). No check
+compares the change's LEF with the base's LEF file. The sign-off holds the
+pins and outline of the change to the base's final DEF instead.
