@@ -1,4 +1,126 @@
 =======================
+Mitosis-CRE release 1.4
+=======================
+
+Release 1.4 builds the 100 MHz grade, level ``mitosis_cre_100``, again as a
+base with spare cells, with no change to its RTL. On that base it makes a
+change in metal alone, the level ``mitosis_cre_100_meco``, in which a CLEAR
+also clears DISCARD_COUNT and BURST_COUNT. The base replaces the 1.3 grade,
+which stays buildable at its release commit (52a60ca, release run s20).
+Releases 1.0 and 1.1 are unchanged.
+
+The base's whole sign-off is TBD(run s21), the change's is TBD(run s22), and
+the release run with ``make signoff SIGNOFF_FLAGS=--release`` is TBD(run
+s23), with ``make release-identity`` on the 1.0 and 1.1 netlists and DEFs.
+
+What changed
+============
+
+- The base has the RTL, constraints, outline, pins, macro positions, tree
+  settings and capture-port step of release 1.3, and the specification's
+  locked limits. After global placement the flow adds 64 clusters of 15
+  spare cells and a tie cell each, 1,024 cells, one beside the centre of
+  each equal share of the placed cells and none in the capture-port region.
+  The placed cell area grows by 0.17 % of the core.
+- Spare gates are dont_touch with their inputs on their cluster's tie. Spare
+  flops are clocked from a unit's gated clock and stitched into the 8
+  chains, which now hold 825 to 826 flops. The floorplan, clock-gating and
+  scan flush checks hold these rules, each with bad cases in CI.
+- ``make spare-list`` writes the *Mitosis-CRE spare cells* from the base's
+  final DEF, with the spares that the change connected.
+- In the change a CLEAR also clears both counters in the clk cycle in which
+  it marks the chains fresh, and wins over a burst end or a discard in that
+  cycle. The core's clear pulse also opens the ingress clock gate. The RTL
+  and bench patches lie in ``meco/`` and apply to a copy of the sources in
+  ``build/meco`` alone.
+- The change's layout stage connects spares only, holds every other net as
+  special wiring of its own shapes, routes the changed nets and splices
+  their wiring into the base's DEF. Its sign-off freezes the base layers, the
+  clock tree, the pins and met5 and via4 against the base, with goals of no
+  cell added, moved, removed or resized and at most 90 nets rerouted.
+- A property proof shows both counters at 0 after every CLEAR, and a second
+  proof shows the changed ingress with CLEAR low equal to the grade's. The
+  bench has five new runs and judges the counters in every run. The change
+  has its own mutants and its own IHP reference.
+
+Figures
+=======
+
+.. list-table:: Release 1.4 against release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Change
+     - Release 1.3 (run s19)
+   * - Setup slack at ss, func and shift
+     - TBD(run s21)
+     - TBD(run s22)
+     - +0.171 ns and +1.592 ns
+   * - Hold slack at ff
+     - TBD(run s21)
+     - TBD(run s22)
+     - +0.035 ns
+   * - Capture inputs' hold at ff, sign-off and flow
+     - TBD(run s21)
+     - TBD(run s22)
+     - +0.035 ns and +0.052 ns
+   * - Spare cells
+     - 960 spares and 64 ties
+     - 28 connected in the trial, TBD(run s22)
+     - None
+   * - Cells added, moved, removed, resized
+     -
+     - 0 in the trial, TBD(run s22)
+     -
+   * - Nets rerouted
+     -
+     - 82 in the trial (goal 90), TBD(run s22)
+     -
+   * - Scan chains
+     - 8 of 825 to 826 flops
+     - The base's
+     - 8 of 817 to 818 flops
+   * - Final utilization
+     - TBD(run s21)
+     - The base's
+     - 46.54 %
+   * - Power in the workload (estimate)
+     - TBD(run s21)
+     - TBD(run s22)
+     - 111.0 mW at 100 MHz
+
+In the trial of the change on the base, the flow's timing read setup
++0.063 ns at ss in func as on the base, hold +0.033 ns at ff against
++0.035 ns, and shift setup +1.223 ns against +1.633 ns, on the path from
+``rst_n`` through the new OR2 to the ingress gate. No slew or load limit was
+missed.
+
+What stays open
+===============
+
+- Each cluster holds one spare flop. A change with more than about three new
+  flops in one unit needs new base layers.
+- The capture-port step adds its hold buffer below 0.02 ns on the flow's
+  timing. How far the sign-off reads below the flow on the base's capture
+  inputs is TBD(run s21).
+- The bench cannot place a CLEAR in the clk cycle of a burst's completion.
+  That the CLEAR wins rests on the property proof. The bench's window of 12
+  clk cycles would also pass a CLEAR that acted a few cycles late, and
+  ENABLE with CLEAR in one write and a CLEAR of a saturated DISCARD_COUNT
+  are not driven.
+- The estimate of 45 nets left out the nets released from the spares' pins
+  (29 in the trial), and the trial's 82 nets leave 8 below the goal of 90.
+- No check compares the change's LEF with the base's. The sign-off holds the
+  change's pins and outline to the base.
+- The used column of the spare list comes from the trial of the change, and
+  is to be written again from the signed-off change.
+- The mutants of the change are TBD(make meco-mutants), and the sign-off's
+  coverage and mutant checks of the change are TBD(run s22).
+- The open items of releases 1.0 to 1.3 in the README stand.
+
+
+=======================
 Mitosis-CRE release 1.3
 =======================
 
