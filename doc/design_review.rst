@@ -327,7 +327,7 @@ the *Mitosis-CRE interface* (section Counters). The limits are unchanged.
        the spare items, the scan flush of the final netlist with the spare
        flops counted, and the clock-gating check, each with its bad case
        (``g100-spare-floorplan-case``, ``g100-spare-scan-shift-case``,
-       ``spare-clock-gating-case``), on the base of run TBD(run s21)
+       ``spare-clock-gating-case``), on the base, TBD(run s21)
    * - M2
      - Medium
      - When the router reroutes a change's nets, it also moves neighbours
@@ -343,7 +343,7 @@ the *Mitosis-CRE interface* (section Counters). The limits are unchanged.
        group (base layers, clock tree, pins, met5 and via4 against the base's
        final DEF) and its goals (no cell changed, at most 90 nets
        rerouted), and the capture-port path report after the change (``make
-       meco-capture-paths``), run TBD(run s22)
+       meco-capture-paths``), TBD(run s22)
    * - M3
      - Medium
      - The ring clock is asynchronous to clk, so the bench cannot place a

@@ -9,9 +9,10 @@ also clears DISCARD_COUNT and BURST_COUNT. The base replaces the 1.3 grade,
 which stays buildable at its release commit (52a60ca, release run s20).
 Releases 1.0 and 1.1 are unchanged.
 
-The base's whole sign-off is TBD(run s21), the change's is TBD(run s22), and
-the release run with ``make signoff SIGNOFF_FLAGS=--release`` is TBD(run
-s23), with ``make release-identity`` on the 1.0 and 1.1 netlists and DEFs.
+The base's whole sign-off is TBD(run s21) and the change's is TBD(run s22).
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone
+with ``make release-identity`` on the 1.0 and 1.1 netlists and DEFs, is
+TBD(run s23).
 
 What changed
 ============
