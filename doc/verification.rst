@@ -1188,7 +1188,7 @@ first CLEAR, because the counters then differ. Two proofs take their place,
 each in SymbiYosys with the engine ``abc pdr`` in prove mode on one process,
 with the functional model of the clock-gate cell that the grade's ingress
 proof uses. Each target stops its run after 900 s, counts only the status
-PASS as proved, and fails if the model holds fewer assertions than its
+PASS as proved, and fails unless the model holds as many assertions as its
 property file names.
 
 ``make meco-clear-proof`` proves the CLEAR property on the changed ingress.
