@@ -65,7 +65,10 @@
       "+test=framing",
       "+test=drain",
       "+test=first_error",
-      "+test=clear_counters"
+      "+test=clear_counters_idle",
+      "+test=clear_counters_filling",
+      "+test=clear_counters_framing",
+      "+test=clear_counters_sweep"
     ]
   },
   "spec": "doc/specification.rst",

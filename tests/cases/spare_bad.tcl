@@ -127,9 +127,9 @@ planted "every spare moved to ([expr {$middle_x / $dbu}], [expr {$middle_y / $db
 
 # Move a spare into the middle of the capture-port region
 lassign $spare_keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
-[spare_inst spare_19_inv] setLocation [expr {round(($keepout_x0 + $keepout_x1) / 2.0 * $dbu)}] \
+[spare_inst spare_19_inv_a] setLocation [expr {round(($keepout_x0 + $keepout_x1) / 2.0 * $dbu)}] \
     [expr {round(($keepout_y0 + $keepout_y1) / 2.0 * $dbu)}]
-planted "spare_19_inv moved into the capture-port region" "um) spare_19_inv"
+planted "spare_19_inv_a moved into the capture-port region" "um) spare_19_inv_a"
 
 close $expected
 write_db $case_dir/$design.odb
