@@ -1,10 +1,13 @@
 # Proofs of the CLEAR change
 
-# The CLEAR property holds on the patched ingress, and the patched ingress with CLEAR low equals the grade's
-# ingress. Each proof has a bad copy that must fail on the assertion that its patch names after "Expect:". Every
-# run is on one process under a wall-clock limit, and only the status PASS counts as proved.
-.PHONY: meco-clear-proof meco-clear-proof-case meco-equal-proof meco-equal-proof-case
-CI_TARGETS += meco-clear-proof meco-clear-proof-case meco-equal-proof meco-equal-proof-case
+# The CLEAR property holds on the patched ingress, the patched ingress with CLEAR low equals the grade's ingress,
+# and with CLEAR free it equals the grade's ingress at every output but the two counters. Each proof has a bad copy
+# that must fail on the assertion that its patch names after "Expect:". Every run is on one process under a
+# wall-clock limit, and only the status PASS counts as proved.
+.PHONY: meco-clear-proof meco-clear-proof-case meco-equal-proof meco-equal-proof-case meco-others-proof \
+	meco-others-proof-case
+CI_TARGETS += meco-clear-proof meco-clear-proof-case meco-equal-proof meco-equal-proof-case meco-others-proof \
+	meco-others-proof-case
 
 MECO_PROOF_TIMEOUT := 900
 MECO_CLEAR_PROOF := $(MECO)/clear_proof
@@ -15,6 +18,10 @@ MECO_EQUAL_PROOF := $(MECO)/equal_proof
 MECO_EQUAL_PROOF_CASE := $(MECO)/equal_proof_case
 MECO_EQUAL_PROOF_BAD := tests/cases/clear_counters_equal_bad.patch
 MECO_EQUAL_PROOF_FILES := meco/equal_proof.sby meco/equal_miter.sv meco/clock_gate_cell.v
+MECO_OTHERS_PROOF := $(MECO)/others_proof
+MECO_OTHERS_PROOF_CASE := $(MECO)/others_proof_case
+MECO_OTHERS_PROOF_BAD := tests/cases/clear_counters_others_bad.patch
+MECO_OTHERS_PROOF_FILES := meco/others_proof.sby meco/others_miter.sv meco/clock_gate_cell.v
 
 # Fill a folder for the CLEAR property: $(call meco_clear_setup,WORK,INGRESS)
 meco_clear_setup = \
@@ -24,7 +31,8 @@ meco_clear_setup = \
 	cp $(2) $(1)/ingress.v; \
 	cp $(MECO_SOURCES)/rtl/sky130/clock_gate.v $(MECO_CLEAR_PROOF_FILES) $(1)/
 
-# Fill a folder with the grade's ingress and a 1.4 ingress under their own names: $(call meco_equal_setup,WORK,INGRESS)
+# Fill a folder with the grade's ingress and a 1.4 ingress under their own names:
+# $(call meco_equal_setup,WORK,INGRESS,PROOF_FILES)
 # Both copies instantiate a module named clock_gate, so the two copies of it must be the same file.
 meco_equal_setup = \
 	command -v sby > /dev/null || { echo "$@: sby is not installed"; exit 1; }; \
@@ -36,7 +44,7 @@ meco_equal_setup = \
 	grep -q '^module ingress_grade ' $(1)/ingress_grade.v \
 	    && grep -q '^module ingress_release_1_4 ' $(1)/ingress_release_1_4.v \
 	    || { echo "$@: no ingress module to rename"; exit 1; }; \
-	cp $(MECO_SOURCES)/rtl/sky130/clock_gate.v $(MECO_EQUAL_PROOF_FILES) $(1)/
+	cp $(MECO_SOURCES)/rtl/sky130/clock_gate.v $(3) $(1)/
 
 # Run one sby job and keep its exit code, status and log: $(call meco_proof_run,WORK,SBY_FILE,TASK,JOB)
 meco_proof_run = \
@@ -110,7 +118,7 @@ meco-clear-proof-case: meco-sources $(MECO_CLEAR_PROOF_BAD)
 
 meco-equal-proof: meco-sources g100-sources
 	rm -rf $(MECO_EQUAL_PROOF)
-	@$(call meco_equal_setup,$(MECO_EQUAL_PROOF),$(MECO_SOURCES)/rtl/ingress.v)
+	@$(call meco_equal_setup,$(MECO_EQUAL_PROOF),$(MECO_SOURCES)/rtl/ingress.v,$(MECO_EQUAL_PROOF_FILES))
 	@$(call meco_proof_run,$(MECO_EQUAL_PROOF),equal_proof.sby,,equal_proof); \
 	if [ "$$status" -ne 0 ] || [ "$$verdict" != PASS ] || ! grep -q 'DONE (PASS, rc=0)' $$log \
 	    || ! grep -q 'engine_0: Property proved' $$log; then \
@@ -124,6 +132,33 @@ meco-equal-proof-case: meco-sources g100-sources $(MECO_EQUAL_PROOF_BAD)
 	mkdir -p $(MECO_EQUAL_PROOF_CASE)/rtl
 	cp $(MECO_SOURCES)/rtl/ingress.v $(MECO_EQUAL_PROOF_CASE)/rtl/
 	patch -s -p0 -d $(MECO_EQUAL_PROOF_CASE) < $(MECO_EQUAL_PROOF_BAD)
-	@$(call meco_equal_setup,$(MECO_EQUAL_PROOF_CASE),$(MECO_EQUAL_PROOF_CASE)/rtl/ingress.v)
+	@$(call meco_equal_setup,$(MECO_EQUAL_PROOF_CASE),$(MECO_EQUAL_PROOF_CASE)/rtl/ingress.v,$(MECO_EQUAL_PROOF_FILES))
 	@$(call meco_proof_run,$(MECO_EQUAL_PROOF_CASE),equal_proof.sby,,equal_proof); \
 	$(call meco_proof_failed,$(MECO_EQUAL_PROOF_CASE)/equal_proof,equal_miter,$(MECO_EQUAL_PROOF_BAD))
+
+meco-others-proof: meco-sources g100-sources
+	rm -rf $(MECO_OTHERS_PROOF)
+	@$(call meco_equal_setup,$(MECO_OTHERS_PROOF),$(MECO_SOURCES)/rtl/ingress.v,$(MECO_OTHERS_PROOF_FILES))
+	@$(call meco_proof_run,$(MECO_OTHERS_PROOF),others_proof.sby,prove,others_proof_prove); \
+	if [ "$$status" -ne 0 ] || [ "$$verdict" != PASS ] || ! grep -q 'DONE (PASS, rc=0)' $$log \
+	    || ! grep -q 'engine_0: Property proved' $$log; then \
+	    echo "$@: FAIL, status '$$verdict' (see $$log)"; exit 1; \
+	fi; \
+	$(call meco_model_asserts,$(MECO_OTHERS_PROOF)/others_proof_prove,meco/others_miter.sv)
+	@# Reach a CLEAR that only the 1.4 gate lets through, so that the proof is seen to cover the idle ingress
+	@$(call meco_proof_run,$(MECO_OTHERS_PROOF),others_proof.sby,cover,others_proof_cover); \
+	if [ "$$status" -ne 0 ] || [ "$$verdict" != PASS ] || ! grep -q 'DONE (PASS, rc=0)' $$log \
+	    || ! grep -q 'summary:   reached cover statement others_miter\.idle_clear ' $$log; then \
+	    echo "$@: FAIL, idle_clear was not reached, the covers ended in '$$verdict' (see $$log)"; exit 1; \
+	fi; \
+	echo "$@: PASS, with CLEAR free every ingress output of 1.4 but the two counters equals that of the grade" \
+	    "in every cycle from reset"
+
+meco-others-proof-case: meco-sources g100-sources $(MECO_OTHERS_PROOF_BAD)
+	rm -rf $(MECO_OTHERS_PROOF_CASE)
+	mkdir -p $(MECO_OTHERS_PROOF_CASE)/rtl
+	cp $(MECO_SOURCES)/rtl/ingress.v $(MECO_OTHERS_PROOF_CASE)/rtl/
+	patch -s -p0 -d $(MECO_OTHERS_PROOF_CASE) < $(MECO_OTHERS_PROOF_BAD)
+	@$(call meco_equal_setup,$(MECO_OTHERS_PROOF_CASE),$(MECO_OTHERS_PROOF_CASE)/rtl/ingress.v,$(MECO_OTHERS_PROOF_FILES))
+	@$(call meco_proof_run,$(MECO_OTHERS_PROOF_CASE),others_proof.sby,prove,others_proof_prove); \
+	$(call meco_proof_failed,$(MECO_OTHERS_PROOF_CASE)/others_proof_prove,others_miter,$(MECO_OTHERS_PROOF_BAD))
