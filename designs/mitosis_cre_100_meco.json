@@ -68,7 +68,8 @@
       "+test=clear_counters_idle",
       "+test=clear_counters_filling",
       "+test=clear_counters_framing",
-      "+test=clear_counters_sweep"
+      "+test=clear_counters_sweep",
+      "+test=clear_keeps_errors"
     ]
   },
   "spec": "doc/specification.rst",

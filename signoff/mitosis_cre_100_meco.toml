@@ -147,4 +147,5 @@ plusargs = [
   "+test=clear_counters_filling",
   "+test=clear_counters_framing",
   "+test=clear_counters_sweep",
+  "+test=clear_keeps_errors",
 ]
