@@ -2,15 +2,16 @@
 
 # Each named run must first pass on the change's unchanged copy. A mutant counts as caught only when its run ends in
 # BENCH FAIL with the miss that its patch names. A survivor is kept in the set and fails the target. A mutant that
-# the bench cannot tell apart names the run 'proof' and the proof that must fail, for example
-# 'Run: proof meco-clear-proof'. That proof must then fail it with a counterexample on the assertion that the patch
-# names after 'Expect:'.
+# the bench cannot tell apart names the run 'proof' and the proof of MECO_PROOFS that must fail, for example
+# 'Run: proof meco-others-proof'. That proof's case target must then fail it with a counterexample on the assertion
+# that the patch names after 'Expect:'. The case reads the mutant from the variable named after the target
+# (MECO_OTHERS_PROOF_BAD for meco-others-proof-case) and works in the folder named by the one ending in _CASE.
 .PHONY: meco-mutants
 CI_TARGETS += meco-mutants
 
 MECO_MUTANTS := $(sort $(wildcard tests/cases/clear_counters_mutant_*.patch))
 MECO_MUTANT_WORK := $(MECO)/mutants
-MECO_PROOFS := meco-clear-proof meco-equal-proof
+MECO_PROOFS := meco-clear-proof meco-equal-proof meco-others-proof
 
 MECO_DESIGN_FIELD = python3 -c 'import json, sys; d = json.load(open("designs/$(MECO_LEVEL).json")); \
 	print("\n".join(d["bench"]["files"] if sys.argv[1] == "bench" else d["files"]))'
@@ -54,8 +55,9 @@ meco-mutants: meco-sources
 	    case "$$run" in \
 	    proof\ *) \
 	        proof=$${run#proof }; \
-	        if $(MAKE) --no-print-directory $$proof-case MECO_CLEAR_PROOF_BAD=$$patch MECO_EQUAL_PROOF_BAD=$$patch \
-	            MECO_CLEAR_PROOF_CASE=$$work/proof MECO_EQUAL_PROOF_CASE=$$work/proof > $$work/proof.log 2>&1; then \
+	        variable=$$(echo "$$proof" | tr 'a-z-' 'A-Z_'); \
+	        if $(MAKE) --no-print-directory $$proof-case $${variable}_BAD=$$patch $${variable}_CASE=$$work/proof \
+	            > $$work/proof.log 2>&1; then \
 	            echo "meco-mutants: $$name caught by $$proof with '$$expect'"; caught=$$((caught + 1)); \
 	        elif grep -q 'the proof passed the bad copy' $$work/proof.log; then \
 	            echo "meco-mutants: $$name SURVIVED $$proof"; status=1; survivors="$$survivors $$name"; \
