@@ -38,8 +38,12 @@ MECO_LAYOUT_FILES := final/$(TOP).odb final/$(TOP).def final/$(TOP).v final/$(TO
 	place/$(TOP).odb groute/$(TOP).odb route/$(TOP).odb
 MECO_CHECK_MAKE = $(MECO_MAKE) $(MECO_LAYOUT_FILES:%=-o build/%) SCAN_DIR=build/final SCAN_CHAINS=build/place/scan_chains.txt
 
-MECO_LAYOUT_ENV = ECO_START=$(G100)/final ECO_OUT=$(MECO)/final LAYOUT_SDC=constraints/$(G100_LEVEL)_func.sdc \
-	LAYOUT_SHIFT_SDC=constraints/$(G100_LEVEL)_shift.sdc LAYOUT_LEVEL_SETTINGS=flow/settings_$(G100_LEVEL).tcl
+# The stage runs at the grade's level, whose constraints and settings replace the top level's in the router's
+# environment
+MECO_LAYOUT_ENV = ECO_START=$(G100)/final ECO_OUT=$(MECO)/final
+$(STAMPS)/meco_layout.sha256 $(MECO)/final/$(TOP).odb: LAYOUT_SDC = constraints/$(G100_LEVEL)_func.sdc
+$(STAMPS)/meco_layout.sha256 $(MECO)/final/$(TOP).odb: LAYOUT_SHIFT_SDC = constraints/$(G100_LEVEL)_shift.sdc
+$(STAMPS)/meco_layout.sha256 $(MECO)/final/$(TOP).odb: LEVEL_SETTINGS = flow/settings_$(G100_LEVEL).tcl
 INPUTS_meco_layout = $(G100)/final/$(TOP).def $(G100)/place/scan_chains.txt $(CONSTRAINTS) flow/clear_counters.tcl \
 	flow/clear_counters_final.tcl scripts/splice_def.py flow/settings.tcl flow/settings_$(G100_LEVEL).tcl
 COMMAND_meco_layout = $(MECO_LAYOUT_ENV) $(LAYPNR) -log $(MECO)/final/clear_counters.log flow/clear_counters.tcl \
