@@ -66,8 +66,10 @@ $(MECO)/place/$(TOP).odb $(MECO)/place/scan_chains.txt $(MECO)/groute/$(TOP).odb
 	ln -sfn $(abspath $(G100)/groute/$(TOP).odb) $(MECO)/groute/$(TOP).odb
 	ln -sfn $(abspath $(G100)/route/$(TOP).odb) $(MECO)/route/$(TOP).odb
 
+# The stream alone may run in the copy, from the changed database as it stands
 $(MECO)/final/$(TOP).gds: $(MECO)/final/$(TOP).odb $(MECO)/place/$(TOP).odb meco-sources
-	$(MECO_CHECK_MAKE) $(SRAM_LEFS) build/final/$(TOP).gds clock-report
+	$(MECO_MAKE) -o build/final/$(TOP).odb $(SRAM_LEFS) build/final/$(TOP).gds
+	$(MECO_CHECK_MAKE) clock-report
 
 # Hand-off views, sign-off and the project's checks of the level
 meco-handoff: meco-layout
