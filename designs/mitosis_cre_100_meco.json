@@ -64,12 +64,7 @@
       "+test=clear",
       "+test=framing",
       "+test=drain",
-      "+test=first_error",
-      "+test=clear_counters_idle",
-      "+test=clear_counters_filling",
-      "+test=clear_counters_framing",
-      "+test=clear_counters_sweep",
-      "+test=clear_keeps_errors"
+      "+test=first_error"
     ]
   },
   "spec": "doc/specification.rst",

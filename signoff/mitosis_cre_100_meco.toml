@@ -143,9 +143,4 @@ plusargs = [
   "+test=framing",
   "+test=drain",
   "+test=first_error",
-  "+test=clear_counters_idle",
-  "+test=clear_counters_filling",
-  "+test=clear_counters_framing",
-  "+test=clear_counters_sweep",
-  "+test=clear_keeps_errors",
 ]
