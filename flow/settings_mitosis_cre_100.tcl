@@ -47,3 +47,8 @@ set spare_tie_cell sky130_fd_sc_hd__conb_1
 set spare_keepout {0 515 340 615}
 set spare_keepout_margin 20
 set spare_distance_limit 700
+
+# Capture-port hold trigger
+# Run s21 read every capture input's ff hold 15 to 23 ps lower at sign-off than on the flow's final timing, so
+# an input is delayed below 0.03 ns on the flow's timing, which leaves 7 ps of that gap in hand.
+set capture_hold_margin 0.03
