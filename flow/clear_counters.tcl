@@ -321,10 +321,31 @@ foreach name $used_spares {
 }
 set changed_nets [lsort [dict keys $changed]]
 puts "clear_counters: [llength $used_spares] spares used, [llength $changed_nets] nets changed"
+# List the spares used, each with the farthest cell that it drives, by Manhattan distance between origins
 set listing [open $out/spares_used.txt w]
+puts $listing "spare x_um y_um output_net farthest_load distance_um"
 foreach name $used_spares {
-    lassign [location [$block findInst $name]] x y
-    puts $listing [format "%s %.2f %.2f" $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set inst [$block findInst $name]
+    lassign [location $inst] x y
+    set output ""
+    set farthest ""
+    set distance 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set output [[$iterm getNet] getName]
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    lassign [location [$load getInst]] lx ly
+                    if {abs($lx - $x) + abs($ly - $y) >= $distance} {
+                        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+                        set farthest [[$load getInst] getName]
+                    }
+                }
+            }
+        }
+    }
+    puts $listing [format "%s %.2f %.2f %s %s %.1f" $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+        $output $farthest [expr {double($distance) / $dbu}]]
 }
 close $listing
 
