@@ -14,19 +14,19 @@ mitosis_cre,synth_cells,38666
 mitosis_cre,timed_endpoints,28018
 mitosis_cre,wire_length_um,2.42745e+06
 mitosis_cre_100,bench_round_cycles,33614
-mitosis_cre_100,cell_area_um2,494614
+mitosis_cre_100,cell_area_um2,499426
 mitosis_cre_100,core_area_um2,5.64346e+06
 mitosis_cre_100,die_area_um2,5.76812e+06
 mitosis_cre_100,excepted_endpoints,1722
 mitosis_cre_100,exceptions,14
-mitosis_cre_100,hold_slack_ns,0.036992
+mitosis_cre_100,hold_slack_ns,0.043139
 mitosis_cre_100,max_delays_ns,72.5
 mitosis_cre_100,period_ns,10
-mitosis_cre_100,power_mw,112.079
-mitosis_cre_100,setup_slack_ns,0.17531
+mitosis_cre_100,power_mw,112.523
+mitosis_cre_100,setup_slack_ns,0.049439
 mitosis_cre_100,synth_cells,41657
 mitosis_cre_100,timed_endpoints,28230
-mitosis_cre_100,wire_length_um,2.49887e+06
+mitosis_cre_100,wire_length_um,2.49808e+06
 mitosis_cre_eco,bench_round_cycles,33614
 mitosis_cre_eco,cell_area_um2,478508
 mitosis_cre_eco,core_area_um2,5.64346e+06
