@@ -128,3 +128,11 @@ CI_TARGETS += meco-test
 
 meco-test: meco-sources
 	signoff run signoff/$(MECO_LEVEL).toml --only lock,design,bench,coverage,mutants -j 8 --out $(MECO)/signoff/test
+
+# Picture of the change's region, with the spares it connected and the nets it routed highlighted
+.PHONY: meco-picture
+meco-picture: meco-layout
+	PICTURE_DEF=$(MECO)/final/$(TOP).def PICTURE_PNG=doc/images/$(MECO_LEVEL)_change.png \
+	PICTURE_CELLS="$$(tail -n +2 $(MECO)/final/spares_used.txt | cut -d' ' -f1 | tr '\n' ' ')" \
+	PICTURE_NETS="$$(tr '\n' ' ' < $(MECO)/final/changed_nets.txt)" PICTURE_AREA="1100 350 1500 800" \
+	    $(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit scripts/eco_picture.tcl

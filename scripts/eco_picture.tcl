@@ -1,4 +1,4 @@
-# Picture of the FIRST_ERROR change
+# Picture of a change on a layout
 
 source flow/settings.tcl
 
@@ -13,9 +13,11 @@ if {![file exists $def_file]} {
 read_physical_views
 read_def $def_file
 
-# Highlight the cells that the change added
+# Highlight the cells that the change added or connected, the FIRST_ERROR change's by default
+set cell_patterns [setting_from_env PICTURE_CELLS {u_ingress.first_error_* u_ingress.error_* u_reg_bridge/first_*}]
+set net_patterns [setting_from_env PICTURE_NETS $cell_patterns]
 set count 0
-foreach pattern {u_ingress.first_error_* u_ingress.error_* u_reg_bridge/first_*} {
+foreach pattern $cell_patterns {
     incr count [select -type Inst -name $pattern -highlight 0]
 }
 if {$count == 0} {
@@ -25,12 +27,12 @@ if {$count == 0} {
 puts "eco_picture: $count cells of the change highlighted"
 
 # Highlight the wires that the change added
-foreach pattern {u_ingress.first_error_* u_ingress.error_* u_reg_bridge/first_*} {
+foreach pattern $net_patterns {
     select -type Net -name $pattern -highlight 1
 }
 
 # Draw the region around the ingress and register bridge, with the cells and the new wires alone
-set area {940 380 1400 680}
+set area [setting_from_env PICTURE_AREA {940 380 1400 680}]
 save_image -area $area -resolution 0.4 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Nets/Signal false} -display_option {Nets/Clock false} $png_file
 puts "eco_picture: wrote $png_file"
