@@ -182,5 +182,7 @@ clock-gating check with the spare rule, the scan flush of 8 chains of 6,603
 flops on the final netlist, the hand-off constraints and models, the IHP
 hand-off against the grade's IHP reference and the 1.1 IHP netlist, the
 abstract comparison with 1.1, the capture-path report, and every bad case.
-The ingress proof against 1.1 and the grade's mutants passed in CI on the
-same sources.
+``make g100-ingress-proof g100-ingress-proof-case g100-mutants`` then passed
+there too: the grade's ingress equals the 1.1 ingress in every cycle from
+reset, its bad copy fails with a counterexample, and 6 of 6 mutants of the
+capture-port change are caught.
