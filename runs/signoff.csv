@@ -27,6 +27,20 @@ mitosis_cre_100,setup_slack_ns,0.049439
 mitosis_cre_100,synth_cells,41657
 mitosis_cre_100,timed_endpoints,28230
 mitosis_cre_100,wire_length_um,2.49808e+06
+mitosis_cre_100_meco,bench_round_cycles,33614
+mitosis_cre_100_meco,cell_area_um2,499426
+mitosis_cre_100_meco,core_area_um2,5.64346e+06
+mitosis_cre_100_meco,die_area_um2,5.76812e+06
+mitosis_cre_100_meco,excepted_endpoints,1722
+mitosis_cre_100_meco,exceptions,14
+mitosis_cre_100_meco,hold_slack_ns,0.043072
+mitosis_cre_100_meco,max_delays_ns,72.5
+mitosis_cre_100_meco,period_ns,10
+mitosis_cre_100_meco,power_mw,112.532
+mitosis_cre_100_meco,setup_slack_ns,0.049674
+mitosis_cre_100_meco,synth_cells,41720
+mitosis_cre_100_meco,timed_endpoints,28230
+mitosis_cre_100_meco,wire_length_um,2.50269e+06
 mitosis_cre_eco,bench_round_cycles,33614
 mitosis_cre_eco,cell_area_um2,478508
 mitosis_cre_eco,core_area_um2,5.64346e+06
