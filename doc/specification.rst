@@ -993,16 +993,26 @@ A capture path is the port buffer, at most one hold buffer and the load mux of
 to 0.20 ns at ff. The flow's own hold repair would pad it to its margin of
 0.15 ns at ff, which costs about 0.37 ns at ss. The capture-port step of the
 layout therefore keeps every capture path from repair and gives an input one
-buf_1, at its load, only where its hold slack at ff is under 0.02 ns. In the
-release layout only ``cap_valid`` got one.
+buf_1, at its load, only where its hold slack at ff is under a trigger. In
+release 1.3 the trigger was 0.02 ns, and in its release layout only
+``cap_valid`` got a buffer.
 
-The trigger is read on the flow's timing. In release 1.3 the sign-off read
-17 ps less hold on the capture inputs than the flow (+0.035 ns against
-+0.052 ns on ``cap_data[11]``, runs s19 and g17), so an input just above the
-trigger keeps about 3 ps at sign-off. The base of release 1.4 keeps the step
-and its trigger of 0.02 ns. The sign-off hold of every capture input at ff is
-compared with the flow's figure on that base, and the largest difference is
-TBD(run s21).
+The trigger is read on the flow's timing, and the sign-off reads less hold on
+the capture inputs than the flow does. In release 1.3 the difference was
+17 ps (+0.035 ns against +0.052 ns on ``cap_data[11]``, runs s19 and g17).
+On the first base of release 1.4 (run s21) the sign-off read every capture
+input 15 to 23 ps below the flow, so an input at +0.021 ns in the flow could
+fail at sign-off. The base therefore delays a capture input below 0.03 ns,
+which keeps 7 ps of the largest difference in hand. On the signed-off base
+(run s24) six inputs take the buffer at the tree stage (``cap_valid`` and
+five data bits whose flow hold there was 0.028 to 0.030 ns), and the
+difference is 7.1 to 23.2 ps. The
+run record of run s24 lists every capture input in the flow and at sign-off.
+
+The extra buffers move the capture port's smaller margin to the setup side.
+On the base, setup at ss is +0.049 ns on ``cap_data[6]`` and hold at ff
++0.043 ns on ``cap_data[16]``, where release 1.3 had +0.171 ns and
++0.035 ns.
 
 ``cap_ready`` leaves ``cap_ready_reg``. Its clock-to-output, port buffer and
 wire must fit in the same 1.9 ns less the uncertainty and the derates. The
@@ -1054,13 +1064,17 @@ gives ``cap_ready`` about +0.25 ns against any reference.
      - +0.255 ns
      - +0.084 ns
      - Flow extraction
-   * - Base of release 1.4, capture inputs
-     - TBD(run s21)
-     - TBD(run s21)
+   * - Base of release 1.4 (run s24), capture inputs
+     - +0.049 ns (``cap_data[6]``)
+     - +0.043 ns (``cap_data[16]``)
      - Sign-off
-   * - Change of release 1.4, capture inputs
-     - TBD(run s22)
-     - TBD(run s22)
+   * - Base of release 1.4 (run s24), ``cap_ready``
+     - +0.539 ns
+     -
+     - Sign-off
+   * - Change of release 1.4 (run s25), capture inputs
+     - +0.050 ns (``cap_data[6]``)
+     - +0.043 ns
      - Sign-off
 
 The sign-off figures of the release 1.3 layout (run g17) are in the run record
@@ -1256,8 +1270,9 @@ Spare cells
 
 Release 1.4 builds the 100 MHz grade again as a base for changes in metal
 alone. Its RTL, constraints, outline, pins, macro positions, clock tree
-settings and capture-port step are those of release 1.3, and the
-specification's locked limits are unchanged. The placement adds clusters of
+settings and capture-port step are those of release 1.3, except that the step
+delays a capture input below 0.03 ns of hold instead of 0.02 ns (section
+Timing budgets). The specification's locked limits are unchanged. The placement adds clusters of
 spare cells, which a later change can connect through the metal layers while
 every base layer stays as it is. Release 1.3 stays buildable at its release
 commit (52a60ca, release run s20) and is replaced by the base.
@@ -1402,7 +1417,9 @@ mean of the 32nd and 33rd of the sorted distances.
 
 The farthest flop is a wrapper output flop beside its SRAM, away from the
 band's logic. The specification's limit on that distance is 700 um, which
-the floorplan check holds on the placed layout. A change at such a flop must
+the floorplan check holds on the placed layout. The check measures to the
+mean place of each cluster's legalized cells, and on the base of run s24 it
+reads 643.9 um (``u_cap_mem1/rdata1_reg[31]``). A change at such a flop must
 drive its wire through spare buffers as repeaters, one for about each 150 um.
 The list of every spare with its place is the *Mitosis-CRE spare cells*.
 
@@ -1522,45 +1539,59 @@ metal-only on the base* wrote before the stage first ran.
 
 .. list-table:: The change on the base
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 16 28 28
 
    * - Figure
      - Estimate (m01)
-     - Trial on the base (flow)
-     - Sign-off
+     - Layout stage on the base of run s24 (flow)
+     - Sign-off (run s25)
    * - Spare cells connected
      - 20 gates
-     - 28 in clusters 08 to 11 and 36
-     - TBD(run s22)
+     - 28, in clusters 09 (11), 11 (9), 08 (4), 10 (3) and 36 (1)
+     - 28 in 5 clusters (spare list of the final DEF)
    * - Nets rerouted
      - 45
-     - 82 (53 changed, 29 released)
-     - TBD(run s22)
+     - 83 listed: 53 changed (28 of them new) and 30 released
+     - 80 (goal at most 90)
    * - Cells added, moved, removed, resized
      - 0
      - 0
-     - TBD(run s22)
+     - 0, 0, 0, 0
+   * - Ports, pins, outline, base layers, clock tree, met5 and via4
+     -
+     - Held
+     - 0 changes
    * - Setup slack at ss, func
      -
-     - +0.063 ns (base +0.063 ns), changed paths +0.345 ns
-     - TBD(run s22)
+     - +0.096 ns (base +0.094 ns), changed paths +0.665 ns
+     - +0.050 ns on ``cap_data[6]`` (base +0.049 ns)
    * - Setup slack at ss, shift
      -
-     - +1.223 ns (base +1.633 ns), ``rst_n`` to the ingress gate
-     - TBD(run s22)
+     - +1.477 ns (base +1.483 ns)
+     - +1.572 ns (base +2.277 ns)
    * - Hold slack at ff, func
      -
-     - +0.033 ns (base +0.035 ns), changed paths +0.189 ns
-     - TBD(run s22)
+     - +0.044 ns (base +0.045 ns), changed paths +0.188 ns
+     - +0.043 ns (base +0.043 ns)
    * - Slew and load misses, antennas, router violations
      -
+     - 0 misses, 4 antenna violations cured by jumpers, no diode
      - 0
-     - TBD(run s22)
 
-In the trial, 13 DISCARD_COUNT inputs took the start term through one OR2 and
-3 through one NOR2, so no DISCARD_COUNT bit needed a gate of its own. The
-nets estimate left out the nets that are released from the spares' pins,
-which came to 29. The shift figure falls on the path from ``rst_n`` through
-the new OR2 to the ingress gate. The *Mitosis-CRE verification* (sections
+The clear pulse drives a spare buf_4 beside its register, which reaches the
+ingress. 13 DISCARD_COUNT inputs took the start term through one OR2 and 3
+through one NOR2, so no DISCARD_COUNT bit needed a gate of its own. The 16
+BURST_COUNT inputs took eight MUX2, five AND2 and three NAND2 with an
+inverter, and two of them are fed through a spare buffer beside the driver.
+The stage listed 83 nets, of which three came out with the wiring they had,
+so the sign-off counts 80. The nets estimate left out the nets that are
+released from the spares' pins. A trial on an earlier base connected 28
+spares in the same clusters and rerouted 82 nets.
+
+The shift figure falls on the path from ``rst_n`` through the new OR2 to the
+ingress gate, in the flow and at sign-off. The func figures at sign-off are
+set by the capture inputs, as on the base. The run record *m01: CLEAR clears
+the counters, metal-only on the base* lists every spare used, with the net it
+drives and its farthest load. The *Mitosis-CRE verification* (sections
 Release 1.4 bench and Proofs of the CLEAR change) gives the tests and proofs
 of the rule.
