@@ -32,9 +32,10 @@ Release 1.4 makes a CLEAR clear DISCARD_COUNT and BURST_COUNT at the level
 ``meco/clear_counters_rtl.patch``, both built in ``build/meco/src`` by ``make
 meco-sources``. ``signoff/mitosis_cre_100_meco.toml`` signs off the level with
 the runs of ``designs/mitosis_cre_100_meco.json``. The 1.4 bench changes the
-counters of the ingress model in every run and adds five runs (section
-Release 1.4 bench). Two proofs, the mutants of the change and the checks of
-the spare cells follow it.
+counters of the ingress model in every run, and its ``clear`` and
+``first_error`` runs go on with the tests of the change (section Release 1.4
+bench). Three proofs, the mutants of the change and the checks of the spare
+cells follow it.
 
 Testbench
 =========
@@ -517,9 +518,9 @@ The bench runs from the repository root, once for each entry of the
 ``plusargs`` list in ``designs/mitosis_cre.json``, or in
 ``designs/mitosis_cre_eco.json`` for release 1.1, which adds ``first_error``
 as the twelfth run, or in ``designs/mitosis_cre_100_meco.json`` for the
-release 1.4 change, which adds ``clear_counters`` as the thirteenth. The
-sign-off adds
-``+period_ns=12.5`` last. ``make sim`` runs every entry in the 4-state
+release 1.4 change, which keeps the same twelve runs, the most that the
+sign-off's bench check takes. The sign-off adds the level's clk period last
+(``+period_ns=12.5``, or 10 at the grade and the change). ``make sim`` runs every entry in the 4-state
 simulator, and the sign-off's bench check builds the same files in Verilator
 (``--binary --timing``). The tools that run each step are listed in the
 README of the ``tools`` folder.
@@ -1002,14 +1003,32 @@ on a range reads ``BURST_COUNT 3, expected 0 to 1``, and a miss on an exact
 count keeps the form ``BURST_COUNT 3, expected 0``. The ``clear`` run now
 also reads both counters after each of its two CLEARs and at the end.
 
-Runs of the change
-------------------
+Tests of the change
+-------------------
+
+The sign-off's bench check takes twelve runs at most, so the tests of the
+change run inside two of the grade's twelve runs, and the level lists the
+same twelve runs as the grade. A list that named the parts as runs of their
+own held 17 and failed the sign-off's design check (run s22).
+
+* ``clear`` loads every reference table, runs the ``clear`` test of release
+  1.0, and after a stop and a CLEAR the four CLEAR counter parts below, with
+  a stop and a CLEAR between them, so that each part starts from counts of 0.
+* ``first_error`` loads every table, runs the ``first_error`` test of release
+  1.1, and after a stop, a CLEAR and an ERR_CLEAR the part
+  ``clear_keeps_errors``.
+
+A load of tables that a run has already loaded is skipped, so the probe bench
+sees one table stretch in each run. Each part can also be run alone with
+``+test=`` and its name, and ``+test=clear_counters`` runs the four counter
+parts after loading every table. These runs stay in the bench for work by
+hand, and the level's list does not name them.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 42 40
 
-   * - Run
+   * - Part
      - Drives
      - Checks
    * - ``clear_counters_idle``
@@ -1056,28 +1075,38 @@ Runs of the change
        which shows that it crossed the CLEAR's clk cycle. The result words
        and the peak table follow the model, with the racing burst folded
        fresh.
-   * - ``clear_counters``
-     - The four runs above in one, after all four reference sequences are
-       loaded, with a stop and a CLEAR between them so that each part starts
-       from counts of 0
-     - As in each part
+   * - ``clear_keeps_errors``
+     - BURST_LEN 288, ALIGNED 1. A burst with a chain error and a later
+       mismatch, then a CLEAR on the running engine. A clean burst and a
+       burst with another mismatch. A stop and a CLEAR on the stopped engine.
+       Then ERR_CLEAR, a start and a burst with a mismatch.
+     - CHAIN_ERROR, the other flags and FIRST_ERROR read after each CLEAR
+       as they read just before it, and FIRST_ERROR keeps the first mismatch
+       through the later one. Both counters read 0 after each CLEAR and then
+       count on. ERR_CLEAR still clears CHAIN_ERROR and FIRST_ERROR, and the
+       next mismatch is taken as the first.
 
-The design description of the level lists ``clear_counters`` as its
-thirteenth run, so the sign-off's bench check runs the four parts through it.
 The sweep counts its offsets as the ``first_error`` races do, so each offset
 keeps its place against the crossing while the phase of ``ring_clk`` walks.
-In every sweep that was run (seeds 1 to 16, at 12.5 ns and at 10 ns) the
-count stepped from 0 to 1 once, between offsets 6 and 7, 7 and 8, or 8 and 9,
-and every completion fell inside the CLEAR's window.
+In every sweep that was run as a part of its own (seeds 1 to 16, at 12.5 ns
+and at 10 ns) the count stepped from 0 to 1 once, between offsets 6 and 7,
+7 and 8, or 8 and 9, and every completion fell inside the CLEAR's window. In
+the ``clear`` run at 12.5 ns, with the seed from its name, it steps between
+offsets 6 and 7.
 
 Limits of the 1.4 bench
 -----------------------
 
-* The bench cannot place a CLEAR in the clk cycle of a burst's completion or
-  of a discard. The sweep shows that the count is 0 or 1 around the
-  completion, but a design in which the completion won in that one cycle
-  would answer the same. That the CLEAR wins rests on the CLEAR property
-  below (the design review, finding M3).
+* The bench cannot see in which clk cycle a CLEAR reaches the core, so it
+  cannot tell a completion or a discard in that cycle from one just before
+  or after it. The sweep does put a completion into the CLEAR's cycle at one
+  of its offsets, and there it catches a design that keeps the old count
+  and adds the burst (the mutant in which a burst end beats CLEAR, missed as
+  ``BURST_COUNT 3, expected 0 to 1``). A design that clears and then counts
+  the completing burst reads 1, which the bench also accepts from a
+  completion one cycle after the CLEAR. That the CLEAR wins in its own
+  cycle therefore rests on the CLEAR property below (the design review,
+  finding M3).
 * The window of 12 clk cycles after the answer is a margin of the bench. It
   is wider than the crossing of CLEAR (a pulse of one ``ring_clk`` cycle
   through a two-flop synchronizer), so a CLEAR that acted a few cycles late
@@ -1091,47 +1120,66 @@ Results of the 1.4 bench
 ------------------------
 
 Each run below was simulated in the four-state simulator with the options of
-the ``simulate`` rule (``+period_ns=12.5``, two threads), on a copy of the
-sources with the grade's patches, the 1.4 RTL patch and the bench patch.
+the ``simulate`` rule (``+period_ns=12.5``, two threads), on the patched
+sources of run s25 (commit 51bd451): the grade's patches, the 1.4 RTL patch
+and the bench patch.
 
 .. list-table:: The 1.4 bench on the 1.4 RTL
    :header-rows: 1
-   :widths: 28 18 18 36
+   :widths: 34 18 16 32
 
    * - Run
      - Simulated time
      - Run time
      - Result
-   * - ``clear_counters``
-     - 1.44 ms
-     - 0.7 s
+   * - ``clear``
+     - 1.68 ms
+     - 0.9 s
      - BENCH PASS
-   * - ``clear_counters_idle``
+   * - ``first_error``
+     - 1.18 ms
+     - 0.6 s
+     - BENCH PASS
+   * - The ten other runs of the list
+     - 0.41 to 1.51 ms
+     - under 1 s each
+     - BENCH PASS
+   * - ``clear_counters``, by hand
+     - 1.44 ms
+     - 0.6 s
+     - BENCH PASS
+   * - ``clear_counters_idle``, by hand
      - 0.38 ms
      - 0.4 s
      - BENCH PASS
-   * - ``clear_counters_filling``
+   * - ``clear_counters_filling``, by hand
      - 0.36 ms
-     - 0.4 s
+     - 0.3 s
      - BENCH PASS
-   * - ``clear_counters_framing``
+   * - ``clear_counters_framing``, by hand
      - 0.35 ms
      - 0.4 s
      - BENCH PASS
-   * - ``clear_counters_sweep``
+   * - ``clear_counters_sweep``, by hand
      - 0.97 ms
-     - 0.7 s
+     - 0.5 s
+     - BENCH PASS
+   * - ``clear_keeps_errors``, by hand
+     - 0.37 ms
+     - 0.4 s
      - BENCH PASS
 
-The twelve runs of the grade's description also pass on the 1.4 RTL with the
-1.4 bench, each in under 1 s. The four parts passed with seeds 1 to 12 at
-12.5 ns and 1 to 16 at 10 ns, ``clear_counters`` with seeds 1 to 10 at both
-periods, and all five on the probe bench with the seed from the run's name.
-In Verilator (``--binary --timing``) the five new runs and the twelve others
-pass and print the same progress lines as in the four-state simulator.
+When the parts were still runs of their own, the four counter parts passed
+with seeds 1 to 12 at 12.5 ns and 1 to 16 at 10 ns, ``clear_counters`` with
+seeds 1 to 10 at both periods, and all five on the probe bench with the seed
+from the run's name. They also passed in Verilator (``--binary --timing``)
+with the same progress lines as in the four-state simulator. The level's
+twelve runs, with the parts inside ``clear`` and ``first_error``, pass in
+the sign-off's bench check (run s25).
 
 On the grade's 1.3 RTL, which keeps the counts across a CLEAR, the same bench
-fails each new run and the ``clear`` run, and passes the other eleven.
+fails ``clear``, ``first_error`` and each part, and passes the other ten runs
+of the list.
 
 .. list-table:: The 1.4 bench on the 1.3 RTL
    :header-rows: 1
@@ -1141,8 +1189,12 @@ fails each new run and the ``clear`` run, and passes the other eleven.
      - Result
      - First miss
    * - ``clear``
-     - BENCH FAIL, 3 misses
+     - BENCH FAIL, stopped after 20 misses
      - ``BURST_COUNT 13, expected 1``
+   * - ``first_error``
+     - BENCH FAIL, 6 misses
+     - ``BURST_COUNT 4, expected 0``, after the stop and CLEAR that follow
+       the ``first_error`` test
    * - ``clear_counters_idle``
      - BENCH FAIL, 3 misses
      - ``BURST_COUNT 3, expected 0``
@@ -1151,7 +1203,7 @@ fails each new run and the ``clear`` run, and passes the other eleven.
      - ``BURST_COUNT 2, expected 0``
    * - ``clear_counters_framing``
      - BENCH FAIL, 8 misses
-     - ``BURST_COUNT 2, expected 0``, then ``DISCARD_COUNT 174, expected
+     - ``BURST_COUNT 2, expected 0``, then ``DISCARD_COUNT 157, expected
        31 to 48``
    * - ``clear_counters_sweep``
      - BENCH FAIL, stopped after 20 misses
@@ -1159,8 +1211,12 @@ fails each new run and the ``clear`` run, and passes the other eleven.
    * - ``clear_counters``
      - BENCH FAIL, stopped after 20 misses
      - ``BURST_COUNT 3, expected 0``
+   * - ``clear_keeps_errors``
+     - BENCH FAIL, 4 misses
+     - ``BURST_COUNT 2, expected 0``
 
-The sign-off's function checks of the level have not run yet.
+The sign-off of the level (run s25, commit 51bd451) gave these function
+checks.
 
 .. list-table:: Function checks of the release 1.4 change
    :header-rows: 1
@@ -1168,23 +1224,25 @@ The sign-off's function checks of the level have not run yet.
 
    * - Check
      - Result
-   * - Bench, all 13 runs of the level's description
-     - TBD(run s22)
-   * - Coverage, main bench alone and with the probe bench
-     - TBD(run s22)
+   * - Bench, all 12 runs of the level's description
+     - 12 of 12 pass on the patched RTL, round 33,614 cycles (the 1.0
+       figure)
+   * - Coverage
+     - Lines 99.4 %, branches 99.3 %, by the main bench alone as a release
+       counts them
    * - Mutants over all modules, in control logic
-     - TBD(run s22)
+     - 96.7 % and 95.0 %, the probe bench included
    * - Gate-level runs of the main bench
-     - TBD(run s22)
+     - 24 of 24 on the synthesized and the final netlist
    * - Mutants of the change (``make meco-mutants``)
-     - TBD(make meco-mutants)
+     - 11 of 11 caught in 41 s (section Mutants of the CLEAR change)
 
 Proofs of the CLEAR change
 ==========================
 
 The bench cannot show that a CLEAR wins over a burst end or a discard in its
 own clk cycle, and the grade's ingress proof against release 1.1 fails at the
-first CLEAR, because the counters then differ. Two proofs take their place,
+first CLEAR, because the counters then differ. Three proofs take their place,
 each in SymbiYosys with the engine ``abc pdr`` in prove mode on one process,
 with the functional model of the clock-gate cell that the grade's ingress
 proof uses. Each target stops its run after 900 s, counts only the status
@@ -1200,7 +1258,7 @@ counters would have taken without the CLEAR. The target then runs two covers
 (``smtbmc yices``, depth 80) and fails unless both are reached: a first CLEAR
 that meets a discard, and one that meets a burst end, each over a count above
 0. The covers show that the property judges the race that the bench cannot
-place.
+order.
 
 ``make meco-equal-proof`` proves the changed ingress with CLEAR held low equal
 to the grade's ingress. The target copies both as ``ingress_grade`` and
@@ -1208,6 +1266,15 @@ to the grade's ingress. The target copies both as ``ingress_grade`` and
 miter ``meco/equal_miter.sv`` drives both from the same free inputs and
 asserts each of the 13 output ports equal at every step, so with CLEAR low the
 change leaves the ingress as it was.
+
+``make meco-others-proof`` lets CLEAR run free on the changed ingress and
+proves each of its 11 outputs other than DISCARD_COUNT and BURST_COUNT equal
+to the grade's at every step from reset (miter ``meco/others_miter.sv``), so
+a CLEAR changes the two counters and nothing else. It makes the same
+assumption on the output registers without a reset. A cover
+(``idle_clear``, ``smtbmc yices``, depth 40) must then reach a CLEAR that
+only the changed gate lets through, on an idle ingress whose BURST_COUNT is
+above 0, which shows that the proof covers the idle ingress.
 
 Each proof has a bad copy, and its ``-case`` target passes only if the proof
 ends in FAIL with a counterexample on the assertion that the patch names. A
@@ -1231,8 +1298,13 @@ case.
        gate's enable takes CLEAR in place of ``running``, so with CLEAR low
        the gate stays shut when a run begins on an idle ingress
      - ``equal_cap_ready``
+   * - ``meco-others-proof-case``
+     - ``tests/cases/clear_counters_others_bad.patch``, in which CLEAR also
+       ends a framing search, so the next sample opens a burst where the
+       grade's ingress discards it
+     - ``equal_capw_addr``
 
-The four jobs were run by hand on one process each, with the files that the
+The jobs were run by hand on one process each, with the files that the
 targets copy, on the grade's ingress of release 1.3 and on the same ingress
 with the 1.4 RTL patch applied:
 
@@ -1255,36 +1327,81 @@ with the 1.4 RTL patch applied:
    * - Equal with CLEAR low, bad copy
      - FAIL, ``equal_cap_ready`` at step 2
      - 1 s
+   * - Others equal with CLEAR free
+     - PASS, pdr converged at frame 44. ``idle_clear`` reached at step 10.
+     - 17 s, and 1 s for the cover
+   * - Others equal with CLEAR free, bad copy
+     - FAIL, ``equal_capw_addr`` with three other outputs at step 10
+     - 2 s
 
-The targets themselves, with their checks of the assertion count and the
-covers, are in CI. Their results there are TBD(CI).
+The six targets themselves, with their checks of the assertion count and
+the covers, are in CI.
 
 Mutants of the CLEAR change
 ===========================
 
-Each mutant of the change is a patch of one changed line of the 1.4 ingress
-in ``tests/cases/clear_counters_mutant_*.patch``, written in the form of the
-1.1 mutants, which names the bench run that must catch it and the miss that
-it must report. ``make meco-mutants`` first runs each named run on the
-unchanged 1.4 copy, which must pass, and then each mutant on a fresh copy,
-which must end in ``BENCH FAIL`` with its named miss. A mutant that no bench
-run can tell apart, such as one that lets a burst end win in the CLEAR's own
-cycle, names a proof instead (``Run: proof meco-clear-proof`` or ``Run: proof
-meco-equal-proof``). The target then runs that proof's bad-copy case on the
-mutant, and counts it caught only when the proof fails it with a
-counterexample on the assertion that the patch names. A survivor, a run that
-ends without a verdict, or a failure without the named miss fails the target.
+Each mutant of the change is a patch of the 1.4 RTL in
+``tests/cases/clear_counters_mutant_*.patch``, written in the form of the 1.1
+mutants, which names the bench run that must catch it and the miss that it
+must report. Ten patch the ingress and one the register bridge. Most change
+or move one statement. The late CLEAR adds a delayed copy of the clear and
+uses it in three places, and the burst-index mutant turns one line into a
+block of four. Where a count in the miss varies with the run, the patch
+gives the miss as a pattern (``BURST_COUNT [0-9]*, expected [0-9]*``).
+
+``make meco-mutants`` first runs each named run on the unchanged 1.4 copy,
+which must pass, and then each mutant on a fresh copy, which must end in
+``BENCH FAIL`` with its named miss. A mutant that no bench run can tell
+apart names a proof of the change instead (``Run: proof meco-clear-proof``
+or ``Run: proof meco-others-proof``). The target first proves the unchanged
+copy, then runs that proof's bad-copy case on the mutant, and counts it
+caught only when the proof fails it with a counterexample on the assertion
+that the patch names. A survivor, a run that ends without a verdict, or a
+failure without the named miss fails the target.
+
+The target caught 11 of 11 in 41 s.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 14 46
+   :widths: 40 22 38
 
    * - Mutant
      - Run
-     - Result
-   * - TBD(make meco-mutants)
-     - TBD(make meco-mutants)
-     - TBD(make meco-mutants)
+     - Caught by
+   * - The ingress gate's enable without CLEAR
+     - ``clear``
+     - ``BURST_COUNT 3, expected 0``
+   * - BURST_COUNT kept across a CLEAR
+     - ``clear``
+     - ``BURST_COUNT`` with a count above the expected one
+   * - DISCARD_COUNT kept across a CLEAR, cleared at start alone
+     - ``clear``
+     - ``DISCARD_COUNT`` read above 0 after a CLEAR
+   * - DISCARD_COUNT cleared at CLEAR in place of start
+     - ``clear``
+     - ``DISCARD_COUNT`` wrong after a start
+   * - A discard beats CLEAR on DISCARD_COUNT
+     - ``clear``
+     - ``48 of 48 discards counted, so the CLEAR missed the stream``
+   * - A burst end beats CLEAR, so the burst counts on top of the old count
+     - ``clear``
+     - ``BURST_COUNT 3, expected 0 to 1`` in the sweep
+   * - CLEAR also restarts the burst index
+     - ``clear``
+     - A result word whose index differs from the model's
+   * - CLEAR also clears CHAIN_ERROR and with it FIRST_ERROR.VALID
+     - ``first_error``
+     - ``CHAIN_ERROR 0 after a CLEAR on the running engine``
+   * - CLEAR acts one clk cycle late on both counters and the gate
+     - ``meco-clear-proof``
+     - ``cleared_burst_count``. The bench's window of 12 cycles passes it.
+   * - CLEAR suppresses a chain error raised in its own cycle
+     - ``meco-others-proof``
+     - ``equal_chain_error``
+   * - CLEAR forgets the framing search's last chain, so the search misses
+       the next boundary
+     - ``meco-others-proof``
+     - ``equal_capw_addr``
 
 Spare cells
 ===========
@@ -1343,7 +1460,9 @@ placed grade, and the other two need no layout.
 The four cases are in CI. On the placed base the placement reported 960
 spares in 64 clusters and the farthest flop 626.4 um from its nearest
 cluster, and the chains hold 6,603 scan flops in 8 chains of 825 to 826 with
-the 64 spare flops. The checks' results on the base are these:
+the 64 spare flops. The checks ran on the base of run s24 with ``make
+g100-checks g100-spare-floorplan-case g100-spare-scan-shift-case`` and
+passed, with both bad cases failing as they must:
 
 .. list-table:: Spare checks on the base
    :header-rows: 1
@@ -1352,11 +1471,17 @@ the 64 spare flops. The checks' results on the base are these:
    * - Check
      - Result
    * - Floorplan check, spare items, farthest flop as the check measures it
-     - TBD(run s21)
+     - 40 of 40 items hold: 64 clusters of the mix, 896 gates dont_touch on
+       their zero nets, 64 spare flops tied, on the ``scan_en`` tree, on a
+       unit's gated clock and on a chain, none in the keep-out. The
+       farthest flop, ``u_cap_mem1/rdata1_reg[31]``, lies 643.9 um from its
+       nearest cluster against 700 um.
    * - Clock-gating check, spare flops per unit
-     - TBD(run s21)
+     - PASS. Spare flops in the correlator 30, DFT 13, peak unit 10,
+       averager 3, result unit 3, CORDIC 2, ring stop 2 and ingress 1.
    * - Scan flush of the final netlist, spare flops per chain
-     - TBD(run s21)
+     - PASS, 8 chains of 825 to 826 flops, 6,603 in all. Spare flops per
+       chain 10, 6, 11, 5, 8, 10, 8 and 6.
    * - Spare list, spares used by the change
-     - 28 spares in 5 clusters on the trial of the change, TBD(run s22) on
-       the signed-off change
+     - 28 spares in 5 clusters on the final DEF of the signed-off change
+       (runs s24 and s25), the same as in the trial
