@@ -327,7 +327,7 @@ the *Mitosis-CRE interface* (section Counters). The limits are unchanged.
        the spare items, the scan flush of the final netlist with the spare
        flops counted, and the clock-gating check, each with its bad case
        (``g100-spare-floorplan-case``, ``g100-spare-scan-shift-case``,
-       ``spare-clock-gating-case``), on the base, TBD(run s21)
+       ``spare-clock-gating-case``). All passed on the base of run s24.
    * - M2
      - Medium
      - When the router reroutes a change's nets, it also moves neighbours
@@ -343,25 +343,28 @@ the *Mitosis-CRE interface* (section Counters). The limits are unchanged.
        group (base layers, clock tree, pins, met5 and via4 against the base's
        final DEF) and its goals (no cell changed, at most 90 nets
        rerouted), and the capture-port path report after the change (``make
-       meco-capture-paths``), TBD(run s22)
+       meco-capture-paths``). Run s25 read 0 changes in the frozen group, no
+       cell changed and 80 nets rerouted, none a clock or capture net.
    * - M3
      - Medium
-     - The ring clock is asynchronous to clk, so the bench cannot place a
-       CLEAR in the clk cycle in which a burst completes. A design that
-       reads BURST_COUNT = 1 after a CLEAR and a completion in one cycle
-       passes every bench test. The grade's ingress proof against release
+     - The ring clock is asynchronous to clk, so the bench cannot tell in
+       which clk cycle a CLEAR reaches the core. A design that reads
+       BURST_COUNT = 1 after a CLEAR and a completion in one cycle passes
+       every bench test. The grade's ingress proof against release
        1.1 fails at the first CLEAR, because the counters then differ, so it
        no longer shows the rest of the ingress unchanged.
      - A property proof on the changed ingress shows both counters at 0
        after every clk edge that takes a CLEAR, with covers of a CLEAR that
        meets a discard and a burst end. A second proof shows the changed
        ingress with CLEAR held low equal to the grade's at every output in
-       every cycle from reset. The bench sweeps a burst's completion across
-       the CLEAR's cycle.
-     - ``make meco-clear-proof`` and ``make meco-equal-proof``, their bad
-       copies (``-case``, failing on ``cleared_burst_count`` and
-       ``equal_cap_ready``), and the bench's ``clear`` and
-       ``clear_counters`` runs, ``clear_counters_sweep`` above all
+       every cycle from reset, and a third, with CLEAR free, equal at every
+       output but the two counters. The bench sweeps a burst's completion
+       across the CLEAR's cycle.
+     - ``make meco-clear-proof``, ``meco-equal-proof`` and
+       ``meco-others-proof``, their bad copies (``-case``, failing on
+       ``cleared_burst_count``, ``equal_cap_ready`` and ``equal_capw_addr``),
+       and the sweep of the bench's ``clear`` run, which catches a burst end
+       that keeps the old count in the CLEAR's cycle
    * - M4
      - Low
      - The plan of the change said that only a core reset clears the
@@ -372,6 +375,6 @@ the *Mitosis-CRE interface* (section Counters). The limits are unchanged.
        in a table: DISCARD_COUNT at core reset, at each start and at CLEAR,
        BURST_COUNT at core reset and at CLEAR.
      - The specification (section Release 1.4 change), the interface
-       (section Counters), and the bench's restart tests
-       (``clear_counters_idle``, which reads DISCARD_COUNT 0 and BURST_COUNT
-       kept after a restart, and ``disable``, ``framing`` and ``drain``)
+       (section Counters), and the bench's restart tests (the idle part of
+       the ``clear`` run, which reads DISCARD_COUNT 0 and BURST_COUNT kept
+       after a restart, and ``disable``, ``framing`` and ``drain``)
