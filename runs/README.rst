@@ -8,7 +8,8 @@ functional mode unless noted. Placement figures are estimates with ideal
 clocks. Every slack through an SRAM rests on its typical-only view and is an
 estimate. ``signoff.csv`` holds the figures of the last recorded sign-off
 (run s08 for the 1.0 level, equal in runs s09 and s13, run s12 for the 1.1
-level and run s19 for the 100 MHz grade),
+level, run s24 for the base of release 1.4, level ``mitosis_cre_100``, and
+run s25 for its change, level ``mitosis_cre_100_meco``),
 against which the sign-off's record check
 compares later runs.
 
@@ -412,6 +413,69 @@ compares later runs.
      - 0
      - 0
      - figures equal to s13 and s19
+   * - s21
+     - grade RTL / 41d91f3
+     - 1.4 base, whole sign-off --record, PASS (29 checks); superseded by s24
+     - +0.175
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 41,657 cells, 46.81 %, 112.1 mW
+   * - s22
+     - 1.4 patches / a49204d, on the s21 base
+     - 1.4 change, whole sign-off --record, FAIL on design (17 bench runs, at most 12), stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - bench moved into the clear and first_error runs
+   * - s23
+     - 1.4 patches / ddd5f5f, on the s21 base
+     - 1.4 change, whole sign-off --record, stopped after structure when the base changed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - design 14 of 14
+   * - s24
+     - grade RTL / 60044ca
+     - 1.4 base with the 0.03 ns capture hold trigger, whole sign-off --record, PASS (29 checks)
+     - +0.049
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 41,657 cells, 1,024 spare cells, 46.89 %, 112.5 mW
+   * - m01
+     - 1.4 patches / 51bd451, on the s24 base
+     - CLEAR change, layout stage and final timing
+     - +0.096 (stage)
+     - 0
+     - +0.044 (stage)
+     - n/a
+     - 0 router
+     - 28 spares connected, 83 nets listed, no cell added
+   * - s25
+     - 1.4 patches / 51bd451
+     - 1.4 change, whole sign-off --record, PASS (30 checks)
+     - +0.050
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 0 cells changed, 80 nets rerouted, 112.5 mW
+   * - s26
+     - all levels / a3844db
+     - release 1.4, make signoff --release, clean clone: under way
+     - under way
+     - under way
+     - under way
+     - under way
+     - under way
+     - under way
 
 Each run has a record in this folder named after it (for example
 ``r01_trial_synthesis`` for run r01), and the stage reports of the
@@ -426,3 +490,12 @@ sign-off runs s18 and s19 in ``s18_grade_signoff`` and ``s19_grade_signoff``,
 and the release run s20 in ``s20_release_1_3``. Their slacks are on
 the flow's extraction unless the row says sign-off, and the TNS column gives
 the count of failing endpoints where the sign-off gave no total.
+
+Release 1.4 has four records. The first base, run s21, is recorded in
+``s21_base_signoff`` with its capture hold gap, which raised the trigger, and
+runs s22 and s23 are described by their rows above. The signed-off base, run
+s24, is in ``s24_base_signoff``, the CLEAR change's estimate, trials and
+layout stage (m01) in ``m01_clear_counters_eco``, and its sign-off, run s25,
+in ``s25_meco_signoff``. The m01 row gives the stage's own timing on the
+flow's extraction. The release run s26 was under way when this table was
+written.
