@@ -71,4 +71,16 @@ report_checks -path_delay max -through [get_pins $changed_pins] -group_path_coun
 report_checks -path_delay min -through [get_pins $changed_pins] -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $out/changed_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+
+# List the slew at every SRAM address pin at ss, whose drivers and nets the change leaves alone
+set report [open $out/sram_address_slew.rpt w]
+puts $report [format "%-32s %8s" pin slew_ns]
+foreach pin [lsort [lmap pin [get_pins */u_sram/addr*] {get_full_name $pin}]] {
+    with_output_to_variable text [list report_slews -scenes ss -digits 4 [get_pins $pin]]
+    if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+        error "clear_counters: no slew at $pin"
+    }
+    puts $report [format "%-32s %8.4f" $pin [expr {max($rise, $fall)}]]
+}
+close $report
 puts "clear_counters: [llength $changed_pins] changed input pins timed, final in [expr {[clock seconds] - $started}] s"
