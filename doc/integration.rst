@@ -339,8 +339,9 @@ implemented anew from synthesis at 10 ns. Release 1.2 did not sign it off,
 because its capture port missed setup at ss by 0.123 ns (run s16). Release
 1.3 changes the grade's ingress so that every capture input reaches one flop,
 rebuilds the grade from synthesis, and signs it off (*Mitosis-CRE
-specification*, sections Timing budgets and Release 1.3 grade). Use the
-release 1.3 views. The 1.2 grade stays at its release commit and is replaced.
+specification*, sections Timing budgets and Release 1.3 grade). Release 1.4
+replaces the 1.3 views with those of its base (section Release 1.4). The 1.2
+grade stays at its release commit and is replaced.
 
 The capture port behaves exactly as in release 1.1 at its pins, cycle for
 cycle, so nothing at your front-end changes. Inside the block the grade's
@@ -480,6 +481,16 @@ and drives only the next flop of its chain. The 8 chains hold 825 or 826
 flops each, the 64 spare flops included, so a full shift takes 826 ``clk``
 cycles. Take the order from the base's chain report.
 
+The base was signed off in run s24 with setup +0.049 ns at ss and hold
++0.043 ns at ff, both on capture inputs, and ``cap_ready`` at +0.539 ns. Its
+mean clock latency at ss is 3.764 ns, with a clock skew of 0.383 ns and a
+port skew of 0.197 ns, against 3.621, 0.245 and 0.150 ns in release 1.3.
+The capture-port step now delays six capture inputs for hold, so the port's
+smaller margin lies on the setup side. ``make g100-checks`` passed on the
+base, with the scan flush of 8 chains of 6,603 flops and the result streams
+against the grade's own IHP reference (+1.284 ns at IHP slow) and the 1.1
+IHP netlist.
+
 The *Mitosis-CRE spare cells* lists every spare with its cluster, kind,
 cell, instance and place, and marks the spares that the change connected.
 You need it only for a later change of the block in metal alone. The
@@ -537,8 +548,31 @@ wiring changes.
 
 Time the change with its own hand-off SDC, SPEF and models, because the
 changed nets alter paths through the ingress and the register bridge. Its
-clock nets are held as they were, so its clock latency is the base's. The
-change's figures at sign-off are TBD(run s22), and the result streams of its final netlist are compared with its own IHP
-netlist by the checks of ``make meco-checks``, TBD(run s22). No check
-compares the change's LEF with the base's LEF file. The sign-off holds the
-pins and outline of the change to the base's final DEF instead.
+clock nets are held as they were, so its clock latency is the base's.
+
+The change was signed off in run s25 with setup +0.050 ns at ss and hold
++0.043 ns at ff, both on capture inputs as on the base, and shift setup
++1.572 ns on the path from ``rst_n`` through the new OR2 to the ingress
+gate. Its mean clock latency at ss is 3.765 ns, with the base's clock and
+port skew (0.383 and 0.197 ns), and its power in the workload is 112.5 mW
+(estimate). Its final netlist is proved equal to the synthesized netlist of
+the 1.4 RTL at every output, register and macro input.
+
+``make meco-checks`` then ran the project's checks on the change's views.
+The final-netlist proof, the clock-gating, abstract, hand-off constraint and
+block model checks, the scan flush of 8 chains of 6,603 flops, and the
+four-state check of the control outputs passed, each with its bad case. The
+result streams of the final netlist are identical, cycle for cycle, to those
+of the change's own IHP netlist (+0.921 ns at IHP slow, no sky130 cell) in
+the ``workload`` run and in ``random`` with seed 1. The capture-port path
+report after the change reads the capture inputs' hold at ff at +0.064 ns on
+``cap_data[16]`` on the flow's timing, as on the base. The SRAM address slew
+check failed, because the change's final stage writes no SRAM address slew
+report for it to read. The change adds, moves and resizes no cell, so the
+address drivers are those of the base, where the check passed, but the slew
+is not checked on the change's own wiring. The IHP reference's function and logic
+sign-off (``make meco-ihp-checks``) was not part of these checks.
+
+No check compares the change's LEF with the base's LEF file. The sign-off
+holds the ports, pins and outline of the change to the base's final DEF
+instead.
