@@ -9,10 +9,13 @@ also clears DISCARD_COUNT and BURST_COUNT. The base replaces the 1.3 grade,
 which stays buildable at its release commit (52a60ca, release run s20).
 Releases 1.0 and 1.1 are unchanged.
 
-The base's whole sign-off is TBD(run s21) and the change's is TBD(run s22).
-The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone
-with ``make release-identity`` on the 1.0 and 1.1 netlists and DEFs, is
-TBD(run s23).
+The base's whole sign-off run s24 (commit 60044ca, ``--record``) ended
+SIGNOFF PASS with 29 checks, and every project check of the grade passed on
+its layout. The change's whole sign-off run s25 (commit 51bd451,
+``--record``) ended SIGNOFF PASS with 30 checks, its frozen group and goals
+included. The release run s26, ``make signoff SIGNOFF_FLAGS=--release`` from
+a clean clone of commit a3844db with ``make release-identity`` on the 1.0
+and 1.1 netlists and DEFs, was under way when these notes were written.
 
 What changed
 ============
@@ -23,6 +26,11 @@ What changed
   spare cells and a tie cell each, 1,024 cells, one beside the centre of
   each equal share of the placed cells and none in the capture-port region.
   The placed cell area grows by 0.17 % of the core.
+- The capture-port step delays a capture input below 0.03 ns of hold at ff
+  on the flow's timing, where release 1.3 did so below 0.02 ns. The first
+  base (run s21) read every capture input's hold 15 to 23 ps lower at
+  sign-off than in the flow. On the signed-off base six inputs take the
+  buffer.
 - Spare gates are dont_touch with their inputs on their cluster's tie. Spare
   flops are clocked from a unit's gated clock and stitched into the 8
   chains, which now hold 825 to 826 flops. The floorplan, clock-gating and
@@ -39,10 +47,14 @@ What changed
   their wiring into the base's DEF. Its sign-off freezes the base layers, the
   clock tree, the pins and met5 and via4 against the base, with goals of no
   cell added, moved, removed or resized and at most 90 nets rerouted.
-- A property proof shows both counters at 0 after every CLEAR, and a second
-  proof shows the changed ingress with CLEAR low equal to the grade's. The
-  bench has five new runs and judges the counters in every run. The change
-  has its own mutants and its own IHP reference.
+- A property proof shows both counters at 0 after every CLEAR. A second
+  proof shows the changed ingress with CLEAR low equal to the grade's, and a
+  third, with CLEAR free, equal at every output but the two counters. The
+  bench judges the counters in every run, and its ``clear`` and
+  ``first_error`` runs go on with the tests of the change, so the level
+  keeps the sign-off's twelve runs. ``make meco-mutants`` catches 11 of 11
+  mutants of the change. The change has its own IHP reference, synthesized
+  from its RTL at 12.5 ns with no sky130 cell and +0.921 ns at IHP slow.
 
 Figures
 =======
@@ -51,73 +63,121 @@ Figures
    :header-rows: 1
 
    * - Figure
-     - Base
-     - Change
+     - Base (run s24)
+     - Change (run s25)
      - Release 1.3 (run s19)
    * - Setup slack at ss, func and shift
-     - TBD(run s21)
-     - TBD(run s22)
+     - +0.049 ns (``cap_data[6]``) and +2.277 ns
+     - +0.050 ns and +1.572 ns
      - +0.171 ns and +1.592 ns
-   * - Hold slack at ff
-     - TBD(run s21)
-     - TBD(run s22)
-     - +0.035 ns
-   * - Capture inputs' hold at ff, sign-off and flow
-     - TBD(run s21)
-     - TBD(run s22)
-     - +0.035 ns and +0.052 ns
+   * - Hold slack at ff, func and shift
+     - +0.043 ns (``cap_data[16]``) and +0.096 ns
+     - +0.043 ns and +0.096 ns
+     - +0.035 ns and +0.128 ns
+   * - ``cap_ready`` setup at ss
+     - +0.539 ns
+     - +0.539 ns
+     - +0.528 ns
+   * - Capture inputs' hold at ff, sign-off below the flow
+     - 7.1 to 23.2 ps
+     - The base's layout
+     - 17 ps on ``cap_data[11]``
+   * - Clock latency (mean at ss), clock skew, port skew
+     - 3.764, 0.383, 0.197 ns
+     - 3.765, 0.383, 0.197 ns
+     - 3.621, 0.245, 0.150 ns
+   * - Cells synthesized (logic)
+     - 41,657 (41,336)
+     - 41,720 (41,420), of the patched RTL
+     - 41,657 (41,336)
    * - Spare cells
      - 960 spares and 64 ties
-     - 28 connected in the trial, TBD(run s22)
+     - 28 connected, in 5 clusters
      - None
    * - Cells added, moved, removed, resized
      -
-     - 0 in the trial, TBD(run s22)
+     - 0, 0, 0, 0
      -
    * - Nets rerouted
      -
-     - 82 in the trial (goal 90), TBD(run s22)
+     - 80 (goal at most 90)
      -
    * - Scan chains
      - 8 of 825 to 826 flops
      - The base's
      - 8 of 817 to 818 flops
-   * - Final utilization
-     - TBD(run s21)
+   * - Placed cells, final utilization
+     - 49,559 with the spares, 46.89 %
      - The base's
-     - 46.54 %
+     - 48,885, 46.54 %
    * - Power in the workload (estimate)
-     - TBD(run s21)
-     - TBD(run s22)
-     - 111.0 mW at 100 MHz
+     - 112.5 mW at 100 MHz
+     - 112.5 mW
+     - 111.0 mW
+   * - Static drop (estimate)
+     - 0.293 %
+     - 0.293 %
+     - 0.291 %
+   * - Coverage, lines and branches
+     - 99.4 %, 99.3 %
+     - 99.4 %, 99.3 %
+     - 99.4 %, 99.3 %
+   * - Mutants, all and control (probe bench included)
+     - 96.7 %, 95.0 %
+     - 96.7 %, 95.0 %
+     - 96.7 %, 95.0 %
+   * - DRC markers
+     - 0
+     - 0
+     - 0
 
-In the trial of the change on the base, the flow's timing read setup
-+0.063 ns at ss in func as on the base, hold +0.033 ns at ff against
-+0.035 ns, and shift setup +1.223 ns against +1.633 ns, on the path from
-``rst_n`` through the new OR2 to the ingress gate. No slew or load limit was
-missed.
+The change's final netlist is proved equal to the synthesized netlist of the
+patched RTL at all 95 outputs, 6,539 registers and 468 macro inputs. Its
+layout stage (run record *m01: CLEAR clears the counters, metal-only on the
+base*) connected 28 spares and changed 53 nets, 28 of them new, and released
+and routed again 30 more, none a clock or capture net. It wired 7,748 um with
+1,138 vias and cured 4 antenna violations with jumpers, with no diode. On the
+flow's timing the change read setup +0.096 ns and hold +0.044 ns against
++0.094 ns and +0.045 ns on the base, with the changed paths at +0.665 ns and
++0.188 ns. Its shift setup falls on the path from ``rst_n`` through the new
+OR2 to the ingress gate. On the base, the project checks of the grade, the
+IHP reference (+1.284 ns at IHP slow), the grade's ingress proof and its six
+mutants all passed again. On the change, ``make meco-checks`` passed every
+check but the SRAM address slew check (see below), and the result streams of
+its final netlist equal those of its own IHP netlist, cycle for cycle.
 
 What stays open
 ===============
 
 - Each cluster holds one spare flop. A change with more than about three new
   flops in one unit needs new base layers.
-- The capture-port step adds its hold buffer below 0.02 ns on the flow's
-  timing. How far the sign-off reads below the flow on the base's capture
-  inputs is TBD(run s21).
-- The bench cannot place a CLEAR in the clk cycle of a burst's completion.
-  That the CLEAR wins rests on the property proof. The bench's window of 12
-  clk cycles would also pass a CLEAR that acted a few cycles late, and
-  ENABLE with CLEAR in one write and a CLEAR of a saturated DISCARD_COUNT
-  are not driven.
-- The estimate of 45 nets left out the nets released from the spares' pins
-  (29 in the trial), and the trial's 82 nets leave 8 below the goal of 90.
-- No check compares the change's LEF with the base's. The sign-off holds the
-  change's pins and outline to the base.
-- The used column of the spare list comes from the trial of the change, and
-  is to be written again from the signed-off change.
-- The mutants of the change are TBD(make meco-mutants), and the sign-off's
-  coverage and mutant checks of the change are TBD(run s22).
+- The capture port's margin now lies on the setup side, +0.049 ns at ss on
+  the base. The 0.03 ns hold trigger keeps 7 ps of the largest gap between
+  the flow and the sign-off in hand.
+- The clock skew rose to 0.383 ns (0.245 ns in release 1.3), set by the
+  correlator's lane 5 branch and not by a spare flop.
+- The change rerouted 80 nets against the goal of 90, 30 of them
+  neighbours released from the spares' pins, which the estimate of 45 left
+  out.
+- The bench cannot see in which clk cycle a CLEAR reaches the core. That a
+  CLEAR wins over a burst end in its own cycle rests on the property proof,
+  although the bench's sweep catches a burst end that keeps the old count.
+  The bench's window of 12 clk cycles would pass a CLEAR that acted a few
+  cycles late, which the property proof catches. ENABLE with CLEAR in one
+  write and a CLEAR of a saturated DISCARD_COUNT are not driven.
+- The proofs of the change use a functional model of the clock-gate cell,
+  and the two that compare with the grade assume that the output registers
+  without a reset power up equal in both copies.
+- No check compares the change's LEF with the base's beyond the sign-off's
+  frozen group, which holds the change's ports, pins and outline to the
+  base.
+- ``make meco-checks`` failed on the SRAM address slew check, because the
+  change's final stage writes no SRAM address slew report. The change moves
+  no cell, so the address drivers are the base's, which passed, but the
+  slew is not checked on the change's wiring. The IHP reference's function
+  and logic sign-off (``make meco-ihp-checks``) did not run with those
+  checks.
+- The release run s26 was under way when these notes were written.
 - The open items of releases 1.0 to 1.3 in the README stand.
 
 
