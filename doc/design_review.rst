@@ -344,7 +344,9 @@ the *Mitosis-CRE interface* (section Counters). The limits are unchanged.
        final DEF) and its goals (no cell changed, at most 90 nets
        rerouted), and the capture-port path report after the change (``make
        meco-capture-paths``). Run s25 read 0 changes in the frozen group, no
-       cell changed and 80 nets rerouted, none a clock or capture net.
+       cell changed and 80 nets rerouted, none a clock or capture net. The
+       path report read the capture inputs' hold at ff at +0.064 ns in the
+       flow, as on the base.
    * - M3
      - Medium
      - The ring clock is asynchronous to clk, so the bench cannot tell in
