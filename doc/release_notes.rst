@@ -172,9 +172,10 @@ What stays open
   frozen group, which holds the change's ports, pins and outline to the
   base.
 - ``make meco-checks`` failed on the SRAM address slew check, because the
-  change's final stage writes no SRAM address slew report. The change moves
-  no cell, so the address drivers are the base's, which passed, but the
-  slew is not checked on the change's wiring. The IHP reference's function
+  change's final stage at commit 51bd451 wrote no SRAM address slew report.
+  The stage now writes one (commit fd0f675), and the check has not yet run
+  on it. The change moves no cell, so the address drivers are the base's,
+  which passed. The IHP reference's function
   and logic sign-off (``make meco-ihp-checks``) did not run with those
   checks.
 - The release run s26 was under way when these notes were written.
