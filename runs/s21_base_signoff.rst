@@ -71,5 +71,5 @@ What else was run
 reported no failure, and was stopped when the trigger changed. The sign-off
 of the CLEAR change on this base (run s22) failed its design check on 17
 bench runs against the sign-off's limit of twelve, and run s23 was stopped
-when the base changed (see the run record *s25: sign-off of the CLEAR
-change*).
+when the base changed (record *s25: whole sign-off of the CLEAR change*,
+section Earlier tries).

@@ -111,3 +111,21 @@ all ones.
 
 The synthesized cell count is that of the patched RTL; the layout holds the
 base's cells, with 28 spares connected.
+
+Earlier tries
+-------------
+
+Run s22 signed off the change on the first base (run s21) and failed its
+design check: the bench then listed 17 runs, and the sign-off allows twelve.
+The 1.4 tests moved into the grade's ``clear`` and ``first_error`` runs.
+Run s23 repeated it and was stopped when the capture hold trigger changed
+the base. The first try of s22 also stopped early, at the hand-off, because
+the copy's stream was held by the rule that guards the copy's layout files
+(fixed in meco/meco.mk before s22 ran again).
+
+The project's checks of the change (``make meco-checks``) then failed only
+on the SRAM address slew check, because the change's final session wrote no
+slew report. The session writes it since commit fd0f675; the layout stage was
+run again there and gave a final DEF and netlist identical to those of this
+run (SHA-256 3c7a7f3c... and 91b7450a...), and the checks were run again on
+it.
