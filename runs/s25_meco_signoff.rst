@@ -119,9 +119,11 @@ Run s22 signed off the change on the first base (run s21) and failed its
 design check: the bench then listed 17 runs, and the sign-off allows twelve.
 The 1.4 tests moved into the grade's ``clear`` and ``first_error`` runs.
 Run s23 repeated it and was stopped when the capture hold trigger changed
-the base. The first try of s22 also stopped early, at the hand-off, because
-the copy's stream was held by the rule that guards the copy's layout files
-(fixed in meco/meco.mk before s22 ran again).
+the base. Two earlier starts of s22 ended before the sign-off itself: the
+first was stopped because the change's layout stage ran with the top level's
+constraints (fixed by target variables in meco/meco.mk), and the second
+stopped at the hand-off, because the copy's stream was held by the rule that
+guards the copy's layout files (fixed there too).
 
 The project's checks of the change (``make meco-checks``) then failed only
 on the SRAM address slew check, because the change's final session wrote no
