@@ -567,12 +567,11 @@ of the change's own IHP netlist (+0.921 ns at IHP slow, no sky130 cell) in
 the ``workload`` run and in ``random`` with seed 1. The capture-port path
 report after the change reads the capture inputs' hold at ff at +0.064 ns on
 ``cap_data[16]`` on the flow's timing, as on the base. The SRAM address slew
-check failed, because the change's final stage at commit 51bd451 wrote no
-SRAM address slew report for it to read. The stage now writes one (commit
-fd0f675), and the check has not yet run on it. The change adds, moves and
-resizes no cell, so the address drivers are those of the base, where the
-check passed. The IHP reference's function and logic
-sign-off (``make meco-ihp-checks``) was not part of these checks.
+check first found no report, because the change's final stage at commit
+51bd451 wrote none. The stage writes one since commit fd0f675, with the
+final DEF and netlist unchanged, and the check then passed (140 pins, worst
+0.0378 ns at ss). The IHP reference passed the sign-off's function and logic
+groups and its early check (``make meco-ihp-checks``).
 
 No check compares the change's LEF with the base's LEF file. The sign-off
 holds the ports, pins and outline of the change to the base's final DEF

@@ -171,13 +171,12 @@ What stays open
 - No check compares the change's LEF with the base's beyond the sign-off's
   frozen group, which holds the change's ports, pins and outline to the
   base.
-- ``make meco-checks`` failed on the SRAM address slew check, because the
-  change's final stage at commit 51bd451 wrote no SRAM address slew report.
-  The stage now writes one (commit fd0f675), and the check has not yet run
-  on it. The change moves no cell, so the address drivers are the base's,
-  which passed. The IHP reference's function
-  and logic sign-off (``make meco-ihp-checks``) did not run with those
-  checks.
+- ``make meco-checks`` first failed on the SRAM address slew check, because
+  the change's final stage at commit 51bd451 wrote no slew report. The stage
+  writes one since commit fd0f675, with the final DEF and netlist unchanged,
+  and every check then passed, the address slew (worst 0.0378 ns) and the IHP
+  reference's function, logic and early checks (``make meco-ihp-checks``)
+  included.
 - The release run s26 was under way when these notes were written.
 - The open items of releases 1.0 to 1.3 in the README stand.
 

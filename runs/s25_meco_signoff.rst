@@ -131,3 +131,56 @@ slew report. The session writes it since commit fd0f675; the layout stage was
 run again there and gave a final DEF and netlist identical to those of this
 run (SHA-256 3c7a7f3c... and 91b7450a...), and the checks were run again on
 it.
+
+Capture port after the change
+-----------------------------
+
+The capture-path report of the change's final layout (``make
+meco-capture-paths``, in ``make meco-checks``) beside the sign-off's hold
+at ff, written by ``scripts/capture_hold_table.py``. The 30 capture nets were
+held as fixed wiring while the change routed; their figures move by at most
+1 ps from the base's (run s24), through the extraction of the new wires
+nearby::
+
+    input           flow_ns signoff_ns  gap_ps
+    cap_data[16]      0.064     0.0431    20.9
+    cap_data[4]       0.064     0.0444    19.6
+    cap_data[22]      0.067     0.0450    22.0
+    cap_data[9]       0.066     0.0455    20.5
+    cap_data[18]      0.068     0.0458    22.2
+    cap_data[0]       0.068     0.0465    21.5
+    cap_data[8]       0.068     0.0466    21.4
+    cap_data[10]      0.069     0.0468    22.2
+    cap_data[23]      0.066     0.0471    18.9
+    cap_data[7]       0.069     0.0475    21.5
+    cap_data[26]      0.068     0.0477    20.3
+    cap_data[20]      0.068     0.0490    19.0
+    cap_data[15]      0.069     0.0492    19.8
+    cap_data[5]       0.069     0.0492    19.8
+    cap_data[17]      0.070     0.0496    20.4
+    cap_data[13]      0.073     0.0501    22.9
+    cap_data[14]      0.070     0.0515    18.5
+    cap_data[1]       0.073     0.0517    21.3
+    cap_data[2]       0.075     0.0529    22.1
+    cap_data[21]      0.075     0.0529    22.1
+    cap_data[25]      0.073     0.0532    19.8
+    cap_data[27]      0.074     0.0535    20.5
+    cap_data[24]      0.073     0.0541    18.9
+    cap_data[28]      0.077     0.0554    21.6
+    cap_valid         0.069     0.0629     6.1
+    cap_data[11]      0.119     0.0974    21.6
+    cap_data[12]      0.121     0.0987    22.3
+    cap_data[19]      0.122     0.0994    22.6
+    cap_data[3]       0.122     0.1005    21.5
+    cap_data[6]       0.124     0.1017    22.3
+    worst sign-off hold 0.0431 ns, worst flow hold 0.064 ns, gap 6.1 to 22.9 ps
+
+``make -k meco-checks meco-ihp-checks`` passed every check of the grade on
+this layout after the slew report was added: the final-netlist proof against
+the patched RTL, the floorplan check with its spare items, the clock-gating
+check, the SRAM address slew (140 pins, worst 0.0378 ns), the hand-off
+constraints and models, the abstract, the scan flush of 8 chains of 6,603
+flops, the result streams against the change's own IHP netlist and the
+capture-path report, with every bad case failing as it must. The change's IHP
+reference passed the sign-off's function and logic groups (10 checks) and its
+early check (4 checks) in ``make meco-ihp-checks``.
