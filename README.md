@@ -63,9 +63,15 @@ synthesis byte for byte: `make release-identity` compares their synthesized,
 final and IHP netlists and final DEFs with `runs/release_1_2.sha256`. Their
 figures below are those of run s13. The release run s26 (`make signoff
 SIGNOFF_FLAGS=--release` from a clean clone of commit fd0f675, all four
-levels with their IHP references and every project check) was under way when
-this was written; its first level, 1.0, had ended SIGNOFF PASS with
-`--release`.
+levels with their IHP references and every project check) gave SIGNOFF PASS
+under `--release` at 1.0 (30 checks), 1.1 (31), the base (30) and the change
+(31), record 16 of 16 at each, with the figures and final DEFs of runs s13,
+s24 and s25; `make release-identity` found the 1.0 and 1.1 netlists and DEFs
+byte for byte unchanged, and every project check that had run passed. Its
+last steps, the change's project checks and its IHP reference's checks,
+were still going when this was written (run record s26), so the run's exit
+status is not recorded. The same checks passed on the change's layout in
+runs s25 and after.
 
 The hand-off views are in `build/handoff` (1.0), `build/eco/handoff` (1.1),
 `build/g100/handoff` (the base) and `build/meco/handoff` (the change),
