@@ -468,14 +468,14 @@ compares later runs.
      - 0
      - 0 cells changed, 80 nets rerouted, 112.5 mW
    * - s26
-     - all levels / a3844db
-     - release 1.4, make signoff --release, clean clone: under way
-     - under way
-     - under way
-     - under way
-     - under way
-     - under way
-     - under way
+     - all levels / fd0f675
+     - release 1.4, make signoff --release, clean clone: SIGNOFF PASS at all four levels; the change's checks still going when recorded
+     - +0.049 (base), +0.050 (change)
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - figures of s13, s24 and s25
 
 Each run has a record in this folder named after it (for example
 ``r01_trial_synthesis`` for run r01), and the stage reports of the
@@ -497,5 +497,4 @@ runs s22 and s23 are described by their rows above. The signed-off base, run
 s24, is in ``s24_base_signoff``, the CLEAR change's estimate, trials and
 layout stage (m01) in ``m01_clear_counters_eco``, and its sign-off, run s25,
 in ``s25_meco_signoff``. The m01 row gives the stage's own timing on the
-flow's extraction. The release run s26 was under way when this table was
-written.
+flow's extraction. The release run s26 is in ``s26_release_1_4``.
