@@ -6,9 +6,11 @@ SIGNOFF_FLAGS=--release`` from a clean clone of commit fd0f675, beside the
 locked limits, with an empty environment and ``HOME``. It rebuilt the four
 sky130 levels and the IHP references from the sources, and ran every sign-off
 and every project check at each level. This record was written while the
-run's last steps, the change's project checks and its IHP reference's
-checks, were still going (3 hours 25 minutes after the start); their result
-and the run's exit status are not in it.
+run's last step, the sign-off of the change's IHP reference (function and
+logic groups, then its early check), was still going, 4 hours 10 minutes
+after the start; that step's result and the run's exit status are not in it.
+The same IHP checks passed on the same netlist in their own run after run
+s25.
 
 .. list-table::
    :header-rows: 1
@@ -50,8 +52,9 @@ order, outline, base layers, clock tree, met5 and via4 unchanged, and its
 goals read 0 cells added, moved, removed and resized and 80 nets rerouted
 (goal 90).
 
-Every project check that had run passed: ``own-checks`` (1.0), ``eco-checks``
-(1.1), ``release-identity``, ``g100-checks`` and ``g100-ihp-checks`` (the
-base), and the IHP references of 1.0, 1.1 and the base passed their function,
-logic and early checks. By then the log held 60 lines of bad cases failing as
-they must.
+Every project check passed at every level: ``own-checks`` (1.0),
+``eco-checks`` (1.1), ``release-identity``, ``g100-checks`` and
+``g100-ihp-checks`` (the base) and ``meco-checks`` (the change, its
+capture-path report and scan flush of 8 chains of 6,603 flops included), and
+the IHP references of 1.0, 1.1 and the base passed their function, logic and
+early checks. The log holds 79 lines of bad cases failing as they must.
