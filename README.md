@@ -68,9 +68,8 @@ under `--release` at 1.0 (30 checks), 1.1 (31), the base (30) and the change
 (31), record 16 of 16 at each, with the figures and final DEFs of runs s13,
 s24 and s25; `make release-identity` found the 1.0 and 1.1 netlists and DEFs
 byte for byte unchanged, and every project check passed at every level.
-Its last step, the sign-off of the change's IHP reference, was still going
-when this was written (run record s26), so the run's exit status is not
-recorded; the same IHP checks passed on the same netlist after run s25.
+The run took 258 minutes and ended with exit status 0, the change's IHP
+reference checks included (run record s26).
 
 The hand-off views are in `build/handoff` (1.0), `build/eco/handoff` (1.1),
 `build/g100/handoff` (the base) and `build/meco/handoff` (the change),
