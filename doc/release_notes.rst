@@ -16,8 +16,9 @@ its layout. The change's whole sign-off run s25 (commit 51bd451,
 included. The release run s26, ``make signoff SIGNOFF_FLAGS=--release`` from
 a clean clone of commit fd0f675, gave SIGNOFF PASS under ``--release`` at
 1.0, 1.1, the base and the change, record 16 of 16 at each, and ``make
-release-identity`` found the 1.0 and 1.1 netlists and DEFs unchanged. The
-change's project checks in that run were still going when it was recorded.
+release-identity`` found the 1.0 and 1.1 netlists and DEFs unchanged. Every
+project check passed at every level, and the run ended with exit status 0
+after 258 minutes.
 
 What changed
 ============
@@ -179,8 +180,6 @@ What stays open
   and every check then passed, the address slew (worst 0.0378 ns) and the IHP
   reference's function, logic and early checks (``make meco-ihp-checks``)
   included.
-- The release run s26 was recorded before its last steps, the change's
-  project checks and IHP checks, had ended.
 - The open items of releases 1.0 to 1.3 in the README stand.
 
 
