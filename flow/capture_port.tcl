@@ -1,4 +1,4 @@
-# Capture-port hold step
+# Port hold steps: the capture inputs' and the outputs'
 
 # Give the nets from a capture input's port buffer to its register
 proc capture_input_nets {port} {
@@ -225,4 +225,81 @@ proc place_pin_registers {} {
         puts "place: $port driven by [$register getName] ($register_master) through $::pin_register_buffer at its pin,\
             [llength $loads] other loads behind $::pin_register_fanout_buffer, $removed cells of the old chain removed"
     }
+}
+
+# Give the worst hold slack at ff to an output
+proc output_hold_slack {port} {
+    set paths [find_timing_paths -path_delay min -corner ff -to [get_ports $port] -group_path_count 1 \
+        -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+        error "output hold: no hold path to $port at ff"
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+# Give the outputs named by the output hold step's patterns, in order
+proc output_hold_list {} {
+    set ports {}
+    foreach pattern $::output_hold_ports {
+        foreach port [get_ports $pattern] {
+            if {[get_property $port direction] eq "output"} {
+                lappend ports [get_full_name $port]
+            }
+        }
+    }
+    return [lsort -dictionary -unique $ports]
+}
+
+# Tell whether an output of the step reads its ff hold under the margin without a buffer of the step
+proc output_hold_needed {} {
+    foreach port [output_hold_list] {
+        set name [string map {[ _ ] {}} $port]_hold
+        if {[output_hold_slack $port] < $::output_hold_margin && [llength [get_cells -quiet ${name}*]] == 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Delay each output short of hold by one buffer between its register's net and its port buffer
+# The port buffer and its net are held from repair, so the step lifts the hold for the buffer's insertion alone
+# and sets it again, with the new buffer held too.
+proc hold_output_ports {stage} {
+    set block [ord::get_db_block]
+    set ports [output_hold_list]
+    set inserted 0
+    foreach port $ports {
+        set name [string map {[ _ ] {}} $port]_hold
+        set slack [output_hold_slack $port]
+        if {$slack >= $::output_hold_margin || [llength [get_cells -quiet ${name}*]] > 0} {
+            continue
+        }
+        set port_buffer [[[$block findBTerm $port] getNet] getFirstOutput]
+        if {$port_buffer eq "NULL"} {
+            error "$stage: $port has no driver"
+        }
+        set port_buffer [$port_buffer getInst]
+        set input [$port_buffer findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            error "$stage: the driver [$port_buffer getName] of $port has no input A"
+        }
+        set net [$input getNet]
+        lassign [$port_buffer getLocation] x y
+        set dbu [$block getDbUnitsPerMicron]
+        set touch [list [$port_buffer isDoNotTouch] [$net isDoNotTouch]]
+        $port_buffer setDoNotTouch 0
+        $net setDoNotTouch 0
+        set buffer [insert_buffer -load_pins [list [get_pins [$port_buffer getName]/A]] \
+            -buffer_cell $::output_hold_buffer \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name $name -net_name $name]
+        $port_buffer setDoNotTouch [lindex $touch 0]
+        $net setDoNotTouch [lindex $touch 1]
+        [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+        incr inserted
+        puts [format "%s: %s hold slack %.3f ns at ff, one %s added ahead of %s" $stage $port $slack \
+            $::output_hold_buffer [$port_buffer getName]]
+    }
+    puts "$stage: [llength $ports] outputs in the output hold step, $inserted hold buffers added"
+    return $inserted
 }

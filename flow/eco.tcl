@@ -63,9 +63,16 @@ proc net_signatures {} {
     return $signatures
 }
 
+# Outputs of the output hold step under its margin need an edit too
+set outputs_short 0
+if {[llength $output_hold_ports] > 0} {
+    source flow/capture_port.tcl
+    set outputs_short [output_hold_needed]
+}
+
 # The route stage stops on any routing violation, so a copy starts clean
 set violations 0
-if {$setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0} {
+if {$setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0 && !$outputs_short} {
     puts "eco: nothing to fix, the routed layout is copied"
 } else {
     # Open the routed layout for edits
@@ -81,6 +88,11 @@ if {$setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0} {
     if {[llength $capture_hold_ports] > 0} {
         source flow/capture_port.tcl
         hold_capture_inputs eco
+    }
+
+    # Delay the outputs of the output hold step, ahead of repair
+    if {[llength $output_hold_ports] > 0} {
+        hold_output_ports eco
     }
 
     # Repair on the extracted wires

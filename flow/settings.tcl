@@ -142,6 +142,12 @@ set capture_mux_cells {
     output sky130_fd_sc_hd__o21ai_1
 }
 
+# Outputs that get one buffer ahead of their port buffer at the ECO stage where their ff hold slack reads under the
+# margin (none below revision B of the grade)
+set output_hold_ports {}
+set output_hold_buffer sky130_fd_sc_hd__buf_1
+set output_hold_margin 0.08
+
 # Registers clocked through a buffer of their own from the input of their leaf, ahead of the mean (none at 80 MHz)
 set early_clock_registers {}
 set early_clock_buffer sky130_fd_sc_hd__clkbuf_8

@@ -27,7 +27,9 @@ $(LP_SOURCES)/patched: $(STAMPS)/lp_sources.sha256
 	done
 	touch $@
 
-LP_MAKE = $(MAKE) --no-print-directory -C $(LP_SOURCES) LEVEL=$(G100_LEVEL) CLOCK_GATING_FLAGS=--memory-gates
+# The layout reads the grade's settings through revision B's own file, which adds the output hold step
+LP_MAKE = $(MAKE) --no-print-directory -C $(LP_SOURCES) LEVEL=$(G100_LEVEL) CLOCK_GATING_FLAGS=--memory-gates \
+	LEVEL_SETTINGS=flow/settings_$(LP_LEVEL).tcl
 
 # Synthesis for both kits, with proofs and early checks
 lp-synth: lp-sources
