@@ -15,7 +15,7 @@ simulate = poppy sim -DFUNCTIONAL -DUNIT_DELAY= -v $(SIM_CELLS)/primitives.v -v 
 SIGNOFF_TEST = signoff run signoff/mitosis_cre.toml --only lock,design,bench,coverage,mutants -j 8
 # Add SIGNOFF_FLAGS=--record to renew runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
-SIGNOFF_FULL = signoff run signoff/mitosis_cre.toml -j 8 $(SIGNOFF_FLAGS)
+SIGNOFF_FULL = $(SIGNOFF_SLOT) signoff run signoff/mitosis_cre.toml -j 8 $(SIGNOFF_FLAGS)
 SIGNOFF_IHP = signoff run signoff/mitosis_cre_ihp.toml --only function,logic -j 8 --out build/signoff/mitosis_cre_ihp
 SIGNOFF_IHP_EARLY = signoff run signoff/mitosis_cre_ihp.toml --early build/synth_ihp/mitosis_cre.v -j 8 --out build/signoff/mitosis_cre_ihp.early
 SIGNOFF_VALIDATE = for config in signoff/*.toml; do echo "validate: $$config"; signoff validate $$config; done
