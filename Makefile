@@ -506,10 +506,16 @@ SIGNOFF_CHAIN_GRADE = g100-signoff g100-checks power-base-cases power-breakdown 
 SIGNOFF_CHAIN_REVISION_B = lp-signoff lp-signoff-80 lp-checks lp-ihp-checks
 SIGNOFF_AFTER_CHAINS = lp-cross-checks
 
+# The chains share two slots for whole sign-offs (scripts/signoff_slot.sh), because four at once ran the
+# machine out of memory; every other step of a chain runs as soon as its chain reaches it.
+SIGNOFF_SLOTS ?= 2
 signoff:
 	$(MAKE) --no-print-directory designs eco-sources g100-sources meco-sources lp-sources eco-ihp g100-ihp meco-ihp \
 	    lp-ihp
+	rm -rf $(BUILD)/signoff_slots
 	status=0; \
+	SIGNOFF_SLOT=$(CURDIR)/scripts/signoff_slot.sh SIGNOFF_SLOTS=$(SIGNOFF_SLOTS) \
+	SIGNOFF_SLOT_DIR=$(CURDIR)/$(BUILD)/signoff_slots \
 	CI_LOG_DIR=$(BUILD)/signoff_chains scripts/ci_chains.sh "release:$(SIGNOFF_CHAIN_RELEASE)" \
 	    "grade:$(SIGNOFF_CHAIN_GRADE)" "revision_b:$(SIGNOFF_CHAIN_REVISION_B)" || status=1; \
 	scripts/ci_steps.sh $(SIGNOFF_AFTER_CHAINS) || status=1; \
@@ -658,7 +664,7 @@ eco-early-synth-ihp: eco-ihp
 
 # Hand-off views, sign-off and project checks of the 1.1 level
 # Sign-off writes where the copy's checks look for the 1.0 report, so they compare against the 1.1 figures.
-SIGNOFF_ECO = signoff run signoff/$(TOP)_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO)/signoff/$(TOP)
+SIGNOFF_ECO = $(SIGNOFF_SLOT) signoff run signoff/$(TOP)_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO)/signoff/$(TOP)
 SIGNOFF_IHP_ECO = signoff run signoff/$(TOP)_ihp_eco.toml --only function,logic -j 8 --out $(ECO)/signoff/$(TOP)_ihp
 
 eco-handoff: eco-layout
@@ -769,7 +775,7 @@ include $(sort $(wildcard meco/*.mk))
 include $(sort $(wildcard lp/*.mk))
 
 # Sign-off of the grade writes where the copy's checks look for the sign-off report
-SIGNOFF_G100 = signoff run signoff/$(G100_LEVEL).toml -j 8 $(SIGNOFF_FLAGS) --out $(G100)/signoff/$(TOP)
+SIGNOFF_G100 = $(SIGNOFF_SLOT) signoff run signoff/$(G100_LEVEL).toml -j 8 $(SIGNOFF_FLAGS) --out $(G100)/signoff/$(TOP)
 
 g100-signoff: g100-synth g100-handoff
 	$(SIGNOFF_G100)

@@ -106,8 +106,8 @@ lp-handoff: lp-layout
 
 # Sign-off at 100 MHz, and of the same layout at 80 MHz against the 1.0 limits
 .PHONY: lp-signoff lp-signoff-80 lp-ihp-checks lp-checks lp-abstract-compare lp-capture-paths lp-streams-change
-SIGNOFF_LP = signoff run signoff/$(LP_LEVEL).toml -j 8 $(SIGNOFF_FLAGS) --out $(LP)/signoff/$(TOP)
-SIGNOFF_LP_80 = signoff run signoff/$(LP_80_LEVEL).toml -j 8 $(SIGNOFF_FLAGS) --out $(LP)/signoff/$(TOP)_80
+SIGNOFF_LP = $(SIGNOFF_SLOT) signoff run signoff/$(LP_LEVEL).toml -j 8 $(SIGNOFF_FLAGS) --out $(LP)/signoff/$(TOP)
+SIGNOFF_LP_80 = $(SIGNOFF_SLOT) signoff run signoff/$(LP_80_LEVEL).toml -j 8 $(SIGNOFF_FLAGS) --out $(LP)/signoff/$(TOP)_80
 
 lp-signoff: lp-synth lp-handoff
 	$(SIGNOFF_LP)

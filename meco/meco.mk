@@ -75,7 +75,7 @@ $(MECO)/final/$(TOP).gds: $(MECO)/final/$(TOP).odb $(MECO)/place/$(TOP).odb meco
 meco-handoff: meco-layout
 	$(MECO_CHECK_MAKE) handoff
 
-SIGNOFF_MECO = signoff run signoff/$(MECO_LEVEL).toml -j 8 $(SIGNOFF_FLAGS) --out $(MECO)/signoff/$(TOP)
+SIGNOFF_MECO = $(SIGNOFF_SLOT) signoff run signoff/$(MECO_LEVEL).toml -j 8 $(SIGNOFF_FLAGS) --out $(MECO)/signoff/$(TOP)
 
 meco-signoff: meco-synth meco-handoff
 	$(SIGNOFF_MECO)
