@@ -290,10 +290,10 @@ handoff-sdc-check:
 handoff-sdc-check-case: tests/cases/handoff_sdc_bad.py
 	rm -rf $(HANDOFF_SDC_CASE)
 	python3 tests/cases/handoff_sdc_bad.py $(HANDOFF_DIR) $(SIGNOFF_REPORT) $(HANDOFF_SDC_CASE)
-	@while read -r name corner sdc item report; do \
+	@while read -r name mode corner sdc item report; do \
 	    log=$(HANDOFF_SDC_CASE)/$$name.log; \
-	    echo "handoff-sdc-check-case: $$name at $$corner"; \
-	    if HANDOFF_MODE=func HANDOFF_CORNER=$$corner HANDOFF_SDC=$$sdc CHECK_WORK=$(HANDOFF_SDC_CASE)/$$name \
+	    echo "handoff-sdc-check-case: $$name in $$mode at $$corner"; \
+	    if HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SDC=$$sdc CHECK_WORK=$(HANDOFF_SDC_CASE)/$$name \
 	        SIGNOFF_REPORT=$$report $(HANDOFF_SDC_CHECK) > $$log 2>&1; then \
 	        echo "handoff-sdc-check-case: the check passed $$name"; exit 1; \
 	    fi; \

@@ -101,19 +101,88 @@ lappend read_faults {*}[logged sdc [list read_sdc $sdc]]
 record read [expr {[llength $read_faults] == 0}] \
     [expr {[llength $read_faults] ? [join [lrange $read_faults 0 4] "; "] : "no warning or error"}]
 
+# Give the macros whose every clock pin the mode's case analysis holds at a constant
+proc stopped_macros {} {
+    set stopped {}
+    foreach cell [get_cells -hierarchical *] {
+        if {[get_property $cell ref_name] ni $::sram_cells} {
+            continue
+        }
+        set clocks [lsearch -all -inline -regexp [lmap pin [get_pins -of_objects $cell] {get_full_name $pin}] \
+            {/clk[0-9]+$}]
+        set held [expr {[llength $clocks] > 0}]
+        foreach name $clocks {
+            if {[sta::pin_sim_logic_value [get_pins $name]] ni {0 1}} {
+                set held 0
+            }
+        }
+        if {$held} {
+            lappend stopped [get_full_name $cell]
+        }
+    }
+    return $stopped
+}
+
+# Tell whether every start of an endpoint's paths is an output of a stopped macro
+proc behind_stopped_macros {name stopped} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        return 0
+    }
+    set starts [get_fanin -to $pin -startpoints_only -flat]
+    if {[llength $starts] == 0} {
+        return 0
+    }
+    foreach start $starts {
+        if {[get_property $start is_port] || [get_full_name [get_cells -of_objects $start]] ni $stopped} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Look for endpoints that no constraint reaches
-set setup_faults [logged setup [list check_setup -verbose -unconstrained_endpoints -no_clock]]
+# Where the mode's case analysis holds every clock pin of a macro at a constant, as revision B's memory gates
+# do in shift, the macro launches nothing, and an endpoint that only its outputs reach cannot change in that
+# mode: such endpoints are counted, not faulted. Every other line that check_setup prints is a fault.
+set setup_faults {}
+foreach line [logged setup [list check_setup -verbose -unconstrained_endpoints -no_clock]] {
+    if {[string match "Error*" $line]} {
+        lappend setup_faults $line
+    }
+}
+set accepted 0
 if {[catch {read_text $work/setup.log} setup_text]} {
     lappend setup_faults "no check_setup log"
 } else {
+    set stopped [stopped_macros]
+    set header ""
+    set sections [dict create]
     foreach line [lsearch -all -inline -regexp [split $setup_text \n] {\S}] {
-        if {$line ni $setup_faults} {
-            lappend setup_faults $line
+        if {[regexp {^\s} $line]} {
+            dict lappend sections $header [string trim $line]
+        } else {
+            set header $line
+            dict set sections $header {}
+        }
+    }
+    dict for {header names} $sections {
+        set left {}
+        foreach name $names {
+            if {[string match "*unconstrained endpoints*" $header] && [behind_stopped_macros $name $stopped]} {
+                incr accepted
+            } else {
+                lappend left $name
+            }
+        }
+        if {[llength $names] == 0 || [llength $left] > 0} {
+            lappend setup_faults $header {*}$left
         }
     }
 }
+set held_note [expr {$accepted ? ", $accepted endpoints behind macros whose clocks the mode holds still" : ""}]
 record constrained [expr {[llength $setup_faults] == 0}] \
-    [expr {[llength $setup_faults] ? "[llength $setup_faults] lines from check_setup, first: [lindex $setup_faults 0]" : "every endpoint constrained"}]
+    [expr {[llength $setup_faults] ? "[llength $setup_faults] lines from check_setup, first: [lindex $setup_faults 0]" : "every endpoint constrained$held_note"}]
 
 # Compare the worst slack with the sign-off figure of this mode and corner
 # A figure that is missing or not a number fails, and so does a session that times no path.

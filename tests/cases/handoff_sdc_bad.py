@@ -81,11 +81,24 @@ def main():
         os.path.join(args.handoff, f"{TOP}_func_ff.sdc")))
     cases.append(("no_figure", "ff", "no_figure_func_ff.sdc", "slack", no_hold))
 
+    # Take the first scan input's delays out of the shift constraints, so that its chain's first flop is
+    # reached by no constraint and by no stopped macro
+    shift = read_lines(os.path.join(args.handoff, f"{TOP}_shift_ss.sdc"))
+    scan_in = re.compile(r"^set_input_delay .*\[get_ports \{scan_in\[0\]\}\]$")
+    kept = [line for line in shift if not scan_in.match(line)]
+    if len(kept) == len(shift):
+        print("handoff_sdc_bad: no input delay on scan_in[0] in the shift ss SDC")
+        return 1
+    write_lines(os.path.join(args.out, "scan_in_free_shift_ss.sdc"), kept)
+    cases.append(("scan_in_free", "ss", "scan_in_free_shift_ss.sdc", "constrained", args.report, "shift"))
+
     with open(os.path.join(args.out, "cases.txt"), "w") as handle:
-        for name, corner, sdc, item, report_path in cases:
-            handle.write(f"{name} {corner} {os.path.join(args.out, sdc)} {item} {report_path}\n")
+        for name, corner, sdc, item, report_path, *mode in cases:
+            handle.write(f"{name} {(mode or ['func'])[0]} {corner} {os.path.join(args.out, sdc)} {item} "
+                         f"{report_path}\n")
     print(f"handoff_sdc_bad: {len(ports)} port delays sourced from {ports_path}; the ss SDC copied for ff; "
-          f"the -min delay of {port} moved by {MIN_SHIFT_NS} ns; {', '.join(dropped)} left out of {no_hold}")
+          f"the -min delay of {port} moved by {MIN_SHIFT_NS} ns; {', '.join(dropped)} left out of {no_hold}; "
+          f"{len(shift) - len(kept)} delays of scan_in[0] left out of the shift ss SDC")
     return 0
 
 
