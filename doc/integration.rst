@@ -64,8 +64,11 @@ adds a change of it in metal alone (section Release 1.4).
        layout after the clock tree, with every port delay as a number
        against its clock
      - ``make handoff-sdc-check``: no unmatched name or ignored command, no
-       unconstrained endpoint, nothing sourced, and a worst setup slack at
-       ss and a worst hold slack at ff within 10 ps of the sign-off's
+       unconstrained endpoint other than those that only a macro reaches
+       whose every clock pin the mode holds at a constant (revision B's
+       512 read data flops in shift), nothing sourced, and a worst setup
+       slack at ss and a worst hold slack at ff within 10 ps of the
+       sign-off's
    * - ``mitosis_cre_model.sdc``
      - The functional constraints at ss without ``set_driving_cell``, from
        which the block timing models were written
@@ -162,7 +165,12 @@ release layout it gave these worst slacks (ns):
      - +0.1240
 
 The check fails if the sign-off report has no figure for the mode and
-corner. To check another layout, set ``HANDOFF_DIR``, ``SIGNOFF_REPORT`` or
+corner. ``make handoff-sdc-check-case`` writes five bad copies, each of which
+must fail on its own item: constraints that source their port delays from a
+second file, the ss numbers read at ff, one output's ``-min`` delay moved by
+0.5 ns, a sign-off report without its functional hold figures, and the shift
+constraints at ss without ``scan_in[0]``'s delays, whose first flop no
+stopped macro reaches. To check another layout, set ``HANDOFF_DIR``, ``SIGNOFF_REPORT`` or
 ``BUILD`` on the make command line.
 
 The functional SDC holds ``scan_en`` and ``scan_mode`` at 0. The shift SDC
@@ -679,4 +687,21 @@ chains hold 827 or 828 flops each, the 64 spare flops and the 16 request
 flops of the memory wrappers included, so a full shift takes 828 ``clk``
 cycles. The same layout signed off at 80 MHz against the 1.0 limits is the
 level ``mitosis_cre_lp`` (run s28), for a top that runs it at 80 MHz.
+
+Output hold against the reference register
+------------------------------------------
+
+The hand-off constraints, like the layout flow's timer, count an output's
+hold against the budgets' reference register at its late clock arrival less
+the clock path that the output's register shares with it; the sign-off's
+timer counts the reference register's early arrival. On revision B the
+reference register is a read data flop behind a memory output gate
+(``u_cap_mem1/rdata1_reg[23]``), whose clock arrives with 0.13 ns between
+early and late at ff, so the two read an output's hold up to 0.12 ns apart:
+``res_data[5]`` +0.107 ns in the flow's timer against +0.226 ns in the
+sign-off's on the layout of run s27 (run record h01). Time the outputs with
+the hand-off constraints. Revision B's layout carries one buffer of the
+output hold step ahead of ``cap_ready``'s port buffer, which reads +0.138 ns
+of hold at ff in the hand-off constraints and +0.202 ns at sign-off (run
+s29), and +0.560 ns of setup at ss at sign-off.
 

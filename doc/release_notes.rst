@@ -10,15 +10,18 @@ with the base's outline, pins, pin order, macro positions, grid, spare cells
 and port budgets, so a top can swap it for the 1.4 base or change. Releases
 1.0 and 1.1 and both 1.4 levels are unchanged.
 
-Revision B's whole sign-off run s27 (``--record``, at the sources of commit
-f5737f7) ended SIGNOFF PASS with 29 checks, and its workload power figure is
-74.46 mW against the goal of 85 mW in its locked limits. The same layout was
-signed off at 80 MHz against the 1.0 limits as the level ``mitosis_cre_lp``
-(run s28). A clean clone with the release's flow rebuilt 1.0 and 1.1 byte for
-byte and the base's and change's final DEFs of runs s24 and s25 (run i01).
-The release run of 1.5, ``make signoff SIGNOFF_FLAGS=--release`` with its
-three chains, was not made in this release's work, so no level carries a
-``--release`` verdict for 1.5 yet.
+The release run of 1.5, run s30 (``make signoff SIGNOFF_FLAGS=--release``
+from a clean clone of commit c6cdf4e), rebuilt every level from the sources
+and ended SIGNOFF PASS under ``--release`` at all six: 1.0 (30 checks), 1.1
+(31), the 1.4 base (30) and change (31), and revision B at 100 MHz (30) and
+at 80 MHz against the 1.0 limits as level ``mitosis_cre_lp`` (30), with the
+record check 16 of 16 at each. Revision B's workload power figure is
+74.46 mW against the goal of 85 mW in its locked limits. 1.0 and 1.1 rebuilt
+byte for byte, and the base's and change's final DEFs equal those of runs s24
+and s25. The run took 212 minutes with at most two whole sign-offs at once,
+and ended with exit status 2 on one project check of revision B, the hand-off
+constraints check in shift (below), which passed at commit 60d9b5a in the
+same build.
 
 What changed
 ============
@@ -55,8 +58,20 @@ What changed
   project judge Liberty power without the allowance: idle power at most
   5 mW, and each SRAM at most 10 % above the power of its ports' requests.
   Both fail on the base.
+- The ECO stage has an output hold step, set only in revision B's own
+  settings file: an output whose ff hold reads under 0.08 ns on the flow's
+  timing gets one buffer ahead of its port buffer. It put one ahead of
+  ``cap_ready``, whose hold the budgets' reference register, a read data flop
+  behind a memory output gate, had brought to +0.042 ns on the flow's timing
+  (run record h01). The hand-off constraints then read the sign-off's worst
+  hold within 0.1 ps.
+- The hand-off constraints check counts, in a mode whose case analysis holds
+  every clock pin of a macro still, the endpoints that only that macro's
+  outputs reach, as the placement stage's check does: revision B's 512 read
+  data flops in shift. A new bad copy without ``scan_in[0]``'s delays in
+  shift still fails.
 - CI runs in six chains side by side, and ``make signoff`` runs three chains
-  of levels side by side.
+  of levels side by side, with at most two whole sign-offs at once.
 
 Figures
 =======
@@ -67,8 +82,8 @@ Figures
 
    * - Figure
      - Base (run s24)
-     - Revision B, 100 MHz (run s27)
-     - Revision B, 80 MHz (run s28)
+     - Revision B, 100 MHz (run s30)
+     - Revision B, 80 MHz (run s30)
    * - Setup slack, func at ss
      - +0.049 ns
      - +0.077 ns
@@ -79,6 +94,10 @@ Figures
      - +0.085 ns
    * - Setup slack, shift at ss
      - +2.277 ns
+     - +2.151 ns
+     - +2.151 ns
+   * - Recovery slack, shift at ss (``rst_n``)
+     - +1.324 ns
      - +1.927 ns
      - +1.927 ns
    * - Mean clock latency, clock skew, port skew
@@ -87,7 +106,7 @@ Figures
      - the same layout
    * - Cells synthesized, placed; utilization
      - 41,657, 49,559; 46.89 %
-     - 41,613, 50,005; 46.76 %
+     - 41,613, 50,006; 46.76 %
      - the same layout
    * - Workload power with the allowance
      - 112.5 mW
@@ -102,34 +121,36 @@ Figures
      - 0.24 %
      - 0.19 %
 
-Both revision B levels ended SIGNOFF PASS with 29 checks. ``make lp-checks``
-ran every project check of the grade on revision B's layout: the final
-netlist is proved equal to the RTL, the floorplan check holds 41 of 41 items,
-the scan flush passes 8 chains of 6,619 flops, the four-state check finds
-every control output known after reset, the clock-gating check finds every
-SRAM clock pin and read data flop behind its own port's gate, the SRAM
-address pins reach 0.0376 ns at worst, and the power checks pass (idle
-3.53 mW, every SRAM within 1.00 of its requests), each check with its bad
-case. The hand-off constraints check fails at ff by 4 ps (below). ``make
+Both revision B levels ended SIGNOFF PASS with 30 checks under
+``--release`` in run s30. ``make lp-checks`` ran every project check of the
+grade on revision B's layout in the same run: the final netlist is proved
+equal to the RTL, the floorplan check holds 41 of 41 items, the scan flush
+passes 8 chains of 6,619 flops, the four-state check finds every control
+output known after reset, the clock-gating check finds every SRAM clock pin
+and read data flop behind its own port's gate, the SRAM address pins reach
+0.0376 ns at worst, and the power checks pass (idle 3.532 mW, every SRAM
+within 1.00 of its requests), each check with its bad case. The hand-off
+constraints check passed in func at ss and ff, and failed in shift on the
+512 read data flops that only the stopped SRAMs reach; with the check of
+commit 60d9b5a, which counts endpoints that only a stopped macro reaches,
+it passed in both modes at ss and ff, run again in the same build. ``make
 lp-cross-checks`` found the abstract equal to the base's and the result
 streams of the final netlist identical, cycle for cycle, to those of the 1.4
-change's final netlist (1,536 and 512 transfers). Revision B's own IHP
-reference has no sky130 cell, meets 80 MHz at IHP slow with +0.835 ns, passes
-the sign-off's function and logic groups and its early check, and gives
-result streams identical to the final sky130 netlist.
+change's final netlist (1,536 and 512 transfers). Revision B's own
+IHP reference has no sky130 cell, meets 80 MHz at IHP slow with +0.835 ns,
+passes the sign-off's function and logic groups and its early check, and
+gives result streams identical to the final sky130 netlist.
 
 What stays open
 ===============
 
-- The release run of 1.5 has not been made. Runs s27 and s28 are
-  ``--record`` runs, and the released levels rest on run s26 and on the
-  rebuild of run i01.
-- Revision B's hand-off constraints read ``cap_ready``'s hold at ff at
-  +0.0712 ns against the sign-off's worst of +0.0852 ns, 14 ps apart where
-  the project's check allows 10 ps. Both count from the sign-off's reference
-  register, a read data flop behind a memory output gate, and the hand-off
-  session's timer reads this output at least 23 ps below the sign-off's. The
-  row stands in ``signoff/pending``.
+- Revision B's verdicts under ``--release`` come from commit c6cdf4e; the
+  hand-off constraints check of commit 60d9b5a was run afterwards in the
+  same build (run record s30).
+- The sign-off's timer reads an output's hold against the budgets'
+  reference register at its early clock arrival, the flow's timer and the
+  hand-off constraints at its late arrival less the shared clock path; on
+  revision B they differ by up to 0.12 ns. Every output meets hold in both.
 - The tree's cluster size of 24 was found on one placement of revision B.
 - The clock tree keeps 9.05 mW in the workload and 3.1 mW at idle, about
   2 mW above the estimate, through the buffers that hang the memory gates.

@@ -2049,8 +2049,9 @@ Layout of revision B
 
 Revision B is placed and routed anew from its synthesized netlist with the
 grade's outline, pins, macro positions, grid and spare stage. Three steps act
-only where they find memory gates or the cells they rebuild, so every other
-level comes out as released.
+only where they find memory gates or the cells they rebuild, and a fourth,
+the output hold step below, only where a level's settings name outputs, so
+every other level comes out as released.
 
 - The floorplan fixes each memory gate beside its macro clock pin, found by
   query as the address drivers are. All 16 sit 5.9 to 9.3 um from their pins.
@@ -2076,13 +2077,28 @@ The placement stage rebuilds each as an inverter of the input, an inverter of
 its select, a nand2 of the other pair and an o21ai_1, so every capture input
 has the same path. The final netlist is proved equal to the RTL.
 
+The port budgets count from the sign-off's reference register, which on
+revision B is a read data flop behind a memory output gate
+(``u_cap_mem1/rdata1_reg[23]``). Its clock runs a long path of its own, with
+0.13 ns between its early and late arrival at ff. The flow's timer checks an
+output's hold against that register's late arrival less the shared part of
+the clock path, and the sign-off's timer against its early arrival, so the two
+read ``cap_ready``'s hold 64 ps apart on revision B's layout (run record h01).
+On the flow's timing ``cap_ready`` read +0.042 ns, where the base reads
++0.093 ns. The ECO stage therefore has an output hold step, set only in
+revision B's own settings file: every output whose ff hold reads under
+0.08 ns on the flow's timing gets one buf_1 ahead of its port buffer. It finds
+``cap_ready`` alone (the next output reads +0.165 ns), whose setup at ss goes
+from +0.47 to +0.28 ns on the flow's timing, and the flow's worst hold rises
+from +0.042 to +0.077 ns.
+
 .. list-table:: Revision B against the base, at sign-off (estimates where power or SRAMs enter)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
      - Base (run s24)
-     - Revision B (run s27)
+     - Revision B (run s30)
    * - Setup slack, func at ss
      - +0.049 ns
      - +0.077 ns
@@ -2091,6 +2107,9 @@ has the same path. The final netlist is proved equal to the RTL.
      - +0.085 ns
    * - Setup slack, shift at ss
      - +2.277 ns
+     - +2.151 ns
+   * - Recovery slack, shift at ss (``rst_n``)
+     - +1.324 ns
      - +1.927 ns
    * - Mean clock latency at ss
      - 3.764 ns
@@ -2100,7 +2119,7 @@ has the same path. The final netlist is proved equal to the RTL.
      - 0.449 ns, 0.225 ns
    * - Cells, synthesized and placed
      - 41,657 and 49,559
-     - 41,613 and 50,005
+     - 41,613 and 50,006
    * - Utilization
      - 46.89 %
      - 46.76 %

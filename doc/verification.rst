@@ -1734,5 +1734,14 @@ layout, each with its bad case, and these of its own:
 
 On revision B's layout of run s27 every check passed but the hand-off
 constraints check at ff, which read ``cap_ready``'s hold 14 ps below the
-sign-off's worst where 10 ps are allowed. That miss is listed in
-``signoff/pending`` and in the README.
+sign-off's worst where 10 ps are allowed; the check stopped there and never
+read the shift files. The output hold step (run record h01) closed the ff
+gap to 0.1 ps. In the release run s30 the check then failed in shift at ss
+on 512 unconstrained endpoints: revision B's read data flops, which in shift
+only the SRAMs reach, whose clocks the memory gates hold still. The check now
+counts such endpoints, where every start of their paths is an output of a
+macro whose every clock pin the mode holds at a constant, and faults every
+other; its bad copy ``scan_in_free`` (the shift constraints at ss without
+``scan_in[0]``'s delays) fails on ``constrained``, as it must. Run again at commit 60d9b5a in the
+release run's build, the check passed in both modes at ss and ff (run record
+s30).

@@ -9,7 +9,9 @@ clocks. Every slack through an SRAM rests on its typical-only view and is an
 estimate. ``signoff.csv`` holds the figures of the last recorded sign-off
 (run s08 for the 1.0 level, equal in runs s09 and s13, run s12 for the 1.1
 level, run s24 for the base of release 1.4, level ``mitosis_cre_100``, and
-run s25 for its change, level ``mitosis_cre_100_meco``),
+run s25 for its change, level ``mitosis_cre_100_meco``, run s29 for revision B
+at 100 MHz, level ``mitosis_cre_100_lp``, and run s28 for revision B at
+80 MHz, level ``mitosis_cre_lp``),
 against which the sign-off's record check
 compares later runs.
 
@@ -584,6 +586,42 @@ compares later runs.
      - 0
      - 0
      - 64.16 mW
+   * - h01 to h03
+     - revision B / c5e708a
+     - ``cap_ready``'s hold at ff: sign-off's wires, both timers, one buffer on a copy (hand-off check passes)
+     - n/a
+     - n/a
+     - +0.0712 to +0.0851 (hand-off)
+     - n/a
+     - 0
+     - 1 cell added in h03
+   * - b10
+     - revision B / f68a5d7
+     - output hold step at the ECO stage, GDS
+     - +0.061
+     - 0
+     - +0.077
+     - 57 edges
+     - 0 router
+     - 50,006 cells
+   * - s29
+     - revision B / f68a5d7
+     - the layout of b10, whole sign-off --record: routing check stopped out of memory, 28 other checks passed
+     - +0.077
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 74.46 mW
+   * - s30
+     - all levels / c6cdf4e
+     - release run of 1.5, clean clone, --release: SIGNOFF PASS at all six levels; lp-checks failed the hand-off check in shift, which passed at 60d9b5a
+     - +0.077
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 212 minutes
 
 Each run has a record in this folder named after it (for example
 ``r01_trial_synthesis`` for run r01), and the stage reports of the
@@ -607,9 +645,13 @@ layout stage (m01) in ``m01_clear_counters_eco``, and its sign-off, run s25,
 in ``s25_meco_signoff``. The m01 row gives the stage's own timing on the
 flow's extraction. The release run s26 is in ``s26_release_1_4``.
 
-Release 1.5 has five records. The base's power and the two power checks are in
+Release 1.5 has eight records. The base's power and the two power checks are in
 ``p01_base_power``, the layout runs b01 to b09 of revision B in
 ``b01_revision_b_layout`` (flow timing), the rebuild of the released levels
 with the 1.5 flow in ``i01_identity_rebuild``, revision B's sign-off at
 100 MHz, run s27, in ``s27_revision_b_signoff``, and its sign-off at 80 MHz,
-run s28, in ``s28_revision_b_80mhz``.
+run s28, in ``s28_revision_b_80mhz``. The hand-off hold of ``cap_ready``,
+runs h01 to h03, and the layout with the output hold step, run b10, are in
+``h01_output_hold``, that layout's sign-off, run s29, in
+``s29_revision_b_output_hold``, and the release run s30 in
+``s30_release_1_5``.

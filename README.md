@@ -39,34 +39,48 @@ scan shift no macro clock passes an edge. The RTL change is a patch
 change's patches to a copy of the sources in `build/lp`. No earlier level
 applies it.
 
-Revision B's whole sign-off run s27 (`--record`, at the sources of commit
-f5737f7) ended **SIGNOFF PASS** with 29 checks: setup +0.077 ns at ss, hold
-+0.085 ns at ff, and `power_mw` 74.46 mW against the locked goal of 85 mW
-(estimate, typical-only SRAM views). The layout keeps the base's outline,
-pins, pin order, macro positions, grid and spares. Its memory clock gates sit
-beside their macro pins and hang on the tree at taps that put each macro pin
-near the registers' mean arrival (run record b01). The project's own power
-checks pass on it: 3.53 mW of Liberty power at idle against 5 mW, and each
-SRAM within 1.00 of the power of its ports' requests in the workload; both
-fail on the base, as they must. Two wrapper proofs show the gated wrappers
-equal to the released ones at every read and every macro clock edge tied to a
-request (`make lp-wrapper-proof-512 lp-wrapper-proof-256`), and the eleven
-mutants of the gating change are caught (`make lp-mutants`). Revision B has
-its own IHP reference (`build/lp/synth_ihp`, +0.835 ns at IHP slow).
-The same layout is signed off at 80 MHz against the 1.0 limits as level
-`mitosis_cre_lp` (run s28, SIGNOFF PASS with 29 checks, func setup
-+2.459 ns, 64.16 mW). `make lp-checks` ran every project check of the grade
-on revision B's layout, and all passed with their bad cases but one: the
-hand-off constraints read `cap_ready`'s hold at ff 14 ps below the sign-off's
-worst, 4 ps over the check's 10 ps, which stands in `signoff/pending`. `make
-lp-cross-checks` found its abstract equal to the base's and its result streams
-identical, cycle for cycle, to the 1.4 change's final netlist.
+Revision B ended **SIGNOFF PASS under `--release`** in the release run of
+1.5, run s30 (`make signoff SIGNOFF_FLAGS=--release` from a clean clone of
+commit c6cdf4e): 30 checks at 100 MHz, setup +0.077 ns at ss, hold +0.085 ns
+at ff, and `power_mw` 74.46 mW against the locked goal of 85 mW (estimate,
+typical-only SRAM views); at 80 MHz against the 1.0 limits, as level
+`mitosis_cre_lp`, SIGNOFF PASS with 30 checks (func setup +2.459 ns,
+64.16 mW). The layout keeps the base's outline, pins, pin
+order, macro positions, grid and spares. Its memory clock gates sit beside
+their macro pins and hang on the tree at taps that put each macro pin near
+the registers' mean arrival (run record b01). Since run s27 the ECO stage has
+an output hold step, set only in revision B's settings: it put one buffer
+ahead of `cap_ready`'s port buffer, the only output under 0.08 ns of hold at
+ff on the flow's timing (+0.042 ns, where the base reads +0.093 ns), because
+the port budgets count from a read data flop behind a memory output gate
+(runs h01 to h03 and b10, record h01). The project's own power checks pass
+on it: 3.53 mW of Liberty power at idle against 5 mW, and each SRAM within
+1.00 of the power of its ports' requests in the workload; both fail on the
+base, as they must. Two wrapper proofs show the gated wrappers equal to the
+released ones at every read and every macro clock edge tied to a request
+(`make lp-wrapper-proof-512 lp-wrapper-proof-256`), and the eleven mutants of
+the gating change are caught (`make lp-mutants`). Revision B has its own IHP
+reference (`build/lp/synth_ihp`, +0.835 ns at IHP slow).
+In the same run every project check passed at every level but one on
+revision B: the hand-off constraints check failed in shift on the 512 read
+data flops that only the SRAMs reach, whose clocks the memory gates hold
+still. The check of commit 60d9b5a counts such endpoints and still faults a
+real gap (a new bad case); run again at that commit in the release build, it
+passed in both modes at ss and ff, the ff hold 0.1 ps from the sign-off's,
+where run s27's layout missed by 4 ps (run record s30). `make
+lp-cross-checks` found revision B's abstract equal to the base's and its
+result streams identical, cycle for cycle, to the 1.4 change's final netlist.
 
 With the 1.5 flow, a clean clone rebuilds 1.0 and 1.1 byte for byte and the
-base's and change's final DEFs of runs s24 and s25 (run record i01). The
-release run of 1.5 (`make signoff SIGNOFF_FLAGS=--release` with the three
-chains) has not been made yet, so the 1.5 figures below come from the
-`--record` runs s27 and s28 and the project's checks in the working build.
+base's and change's final DEFs of runs s24 and s25 (run record i01, and again
+in run s30). The release run s30 (`make signoff SIGNOFF_FLAGS=--release`
+from a clean clone of commit c6cdf4e, every level with its IHP reference and
+every project check) gave SIGNOFF PASS under `--release` at 1.0 (30 checks),
+1.1 (31), the base (30), the change (31) and revision B at 100 MHz (30) and
+80 MHz (30), record 16 of 16 at each, with the figures and DEFs of runs s13,
+s24 and s25 for the released levels. It took 212 minutes with at most two
+whole sign-offs at once (the CI run beside it for 31 of them) and ended with
+exit status 2 on the hand-off check above alone.
 
 Release 1.4 rebuilt the grade, level `mitosis_cre_100`, as a base with 64
 clusters of spare cells (run s24, commit 60044ca, SIGNOFF PASS), and made the
@@ -110,8 +124,8 @@ runs are listed in the table of `runs/`.
 
 | Target (specification) | 1.0 level | 1.1 level | 1.4 base (`mitosis_cre_100`) | 1.4 change (`mitosis_cre_100_meco`) | 1.5 revision B (`mitosis_cre_100_lp`) |
 |---|---|---|---|---| --- |
-| Core clock 80 MHz (100 MHz for the grade's levels) at ss_100C_1v60, 5 % OCV, 375 ps setup uncertainty | setup slack +1.057 ns (func), +2.403 ns (shift) | +1.057 ns (func), +2.399 ns (shift) | +0.049 ns (func, `cap_data[6]`), +2.277 ns (shift) | +0.050 ns (func, `cap_data[6]`), +1.572 ns (shift) | +0.077 ns (func, `cap_data[15]`), +1.927 ns (shift); at 80 MHz +2.459 ns (func, run s28) |
-| Hold at ff with 50 ps uncertainty | hold slack +0.124 ns | +0.126 ns | +0.043 ns (`cap_data[16]`) | +0.043 ns | +0.085 ns (`cap_valid`) |
+| Core clock 80 MHz (100 MHz for the grade's levels) at ss_100C_1v60, 5 % OCV, 375 ps setup uncertainty | setup slack +1.057 ns (func), +2.403 ns (shift) | +1.057 ns (func), +2.399 ns (shift) | +0.049 ns (func, `cap_data[6]`), +2.277 ns (shift) | +0.050 ns (func, `cap_data[6]`), +1.572 ns (shift) | +0.077 ns (func, `cap_data[15]`), +2.151 ns (shift; recovery from `rst_n` +1.927 ns); at 80 MHz +2.459 ns (func) |
+| Hold at ff with 50 ps uncertainty | hold slack +0.124 ns | +0.126 ns | +0.043 ns (`cap_data[16]`) | +0.043 ns | +0.085 ns (`cap_valid`); `cap_ready` +0.202 ns with the output hold step's buffer |
 | Register ring clock 20 MHz, asynchronous | met in both modes, crossings 9 of 9 | the same | the same | the same | the same |
 | Capture port 8.1 ns, result port 5.6 ns, ring port 20 ns | budgets from the mean clock arrival, port skew 0.116 ns | port skew 0.115 ns, clock skew 0.216 ns | the same budgets in ns; `cap_ready` +0.539 ns; port skew 0.197 ns, clock skew 0.383 ns, insertion delay 3.764 ns (mean at ss) | `cap_ready` +0.539 ns, port skew 0.197 ns, clock skew 0.383 ns | the same budgets in ns; port skew 0.225 ns, clock skew 0.449 ns, insertion delay 3.518 ns (mean at ss) |
 | Round of 32 chains at most 33,768 cycles | 33,614 cycles from the first start after power-on; later rounds 32,768 apart | 33,614 cycles | 33,614 cycles (0.34 ms at 100 MHz) | 33,614 cycles | 33,614 cycles |
@@ -120,22 +134,22 @@ runs are listed in the table of `runs/`.
 | Static IR drop within 3 % per rail, 3 mW per macro | 0.25 % (4.4 mV) (estimate) | 0.25 % (estimate) | 0.29 % (5.3 mV) (estimate) | 0.29 % (estimate) | 0.24 % (4.2 mV) (estimate) |
 | Full scan in 8 chains, shift at 20 MHz | 8 chains of 814 to 815 flops, shift flush passes on the final netlist | chains 6 and 7 of 825 flops, flush passes | 8 chains of 825 to 826 flops with the 64 spare flops, flush passes on the final netlist | the base's chains, flush passes on the change's final netlist | 8 chains of 827 to 828 flops with the spare and request flops, flush passes on the final netlist |
 | Clock gating throughout | every flop of the 7 datapath units behind its unit's gate; SRAM clock pins and read data flops on the free clock | the 20 new flops behind their unit's gate (ingress 200 of 200, register bridge 116 of 151); SRAM clock pins and read data flops on the free clock | every flop of the 7 datapath units behind its unit's gate, each spare flop behind the gate of the unit around it; SRAM clock pins and read data flops on the free clock | the same; SRAM clock pins and read data flops on the free clock | every flop of the 7 datapath units behind its unit's gate, and each SRAM clock pin and read data flop behind its own port's gate (16 memory gates, 16 read data gates) |
-| About 37,000 cells, ceiling 74,000 | 38,666 synthesized (38,405 logic), LANES = 8 | 1.0 layout plus 69 cells | 41,657 (41,336 logic) synthesized, plus 1,024 spare cells in the layout | 41,720 (41,420 logic) synthesized from the patched RTL; the layout holds the base's cells | 41,613 (41,281 logic) synthesized, plus 1,024 spare cells; 50,005 placed |
+| About 37,000 cells, ceiling 74,000 | 38,666 synthesized (38,405 logic), LANES = 8 | 1.0 layout plus 69 cells | 41,657 (41,336 logic) synthesized, plus 1,024 spare cells in the layout | 41,720 (41,420 logic) synthesized from the patched RTL; the layout holds the base's cells | 41,613 (41,281 logic) synthesized, plus 1,024 spare cells; 50,006 placed |
 | IHP netlist without sky130 cells, 80 MHz at IHP slow | no sky130 cell, setup slack +0.926 ns after synthesis | no sky130 cell, +0.575 ns | the grade's reference: no sky130 cell, +1.284 ns | its own reference from the patched RTL: no sky130 cell, +0.921 ns | its own reference from revision B's RTL: no sky130 cell, +0.835 ns |
 | Cycle-identical result streams on both netlists | identical on the final sky130 and the IHP netlist | identical | identical with the grade's IHP netlist and with the 1.1 IHP netlist | identical with its own IHP netlist | identical with its own IHP netlist and with the 1.4 change's final netlist (1,536 and 512 transfers) |
 | SRAM address pins within the macros' 0.04 ns | worst 0.0373 ns at ss, no exception listed | the same pins and drivers, check passed | check passed | check passed, worst 0.0378 ns (the base's drivers and nets) | check passed, worst 0.0376 ns |
 | Final netlist equal to the RTL | proved in full (`make equivalence-final`) | proved in full against the patched RTL | proved in full against the grade's RTL | proved at sign-off against the patched RTL's netlist (6,539 registers, 95 outputs) and by the flow's equivalence job (`make meco-checks`) | proved at sign-off (equiv 6 of 6) and in full by the flow's equivalence job (`make lp-checks`) |
-| Power in the workload (estimate) | 92.7 mW at 80 MHz | 92.7 mW | 112.5 mW at 100 MHz | 112.5 mW | 74.46 mW at 100 MHz, goal at most 85 mW (64.16 mW at 80 MHz); idle 3.53 mW of Liberty power |
+| Power in the workload (estimate) | 92.7 mW at 80 MHz | 92.7 mW | 112.5 mW at 100 MHz | 112.5 mW | 74.46 mW at 100 MHz, goal at most 85 mW (64.16 mW at 80 MHz); idle 3.532 mW of Liberty power |
 
 The 1.0 column comes from runs s09, s13, s17 and s20, the 1.1 column from runs
 s13, s17 and s20, the base's column from run s24 (commit 60044ca) with `make
 g100-checks` and the grade's IHP checks on its layout, and the change's column
 from run s25 (commit 51bd451) with `make meco-checks` and `make
 meco-ihp-checks` on its layout. Both 1.4 levels were built and signed off in
-clean clones. The revision B column comes from run s27 (`--record`, at the
-sources of commit f5737f7) with `make lp-checks`, `make lp-cross-checks` and
-`make lp-ihp-checks` on its layout in the working build, and the power checks
-of run record p01 and of `make lp-checks`; the clock gating row of the released
+clean clones. The revision B column comes from the release run s30 (commit
+c6cdf4e, clean clone, `--release`, at 100 MHz and at 80 MHz) with `make
+lp-checks`, `make lp-ihp-checks` and `make lp-cross-checks` in the same run,
+and the power checks of run record p01 and of `make lp-checks`; the clock gating row of the released
 levels from run record p01. The changes' own targets are sign-off goals, twice the
 estimates that the run records *e01: FIRST_ERROR as an ECO on the 1.0 layout*
 and *m01: CLEAR clears the counters, metal-only on the base* state before
@@ -159,20 +173,24 @@ meco-mutants`); three of the CLEAR change's are caught by its proofs alone.
 
 What is open or weaker than it looks:
 
-- Release 1.5 has no release run yet. `make signoff SIGNOFF_FLAGS=--release`
-  with the three chains, from a clean checkout, and its measured time are
-  still to be made; until then revision B's verdict is that of the `--record`
-  runs s27 and s28, and 1.0, 1.1, the base and the change rest on runs s26 and
-  i01.
-- Revision B's hand-off constraints miss the project's hand-off constraints
-  check at ff by 4 ps: they read hold +0.0712 ns on `cap_ready` against the
-  sign-off's worst hold of +0.0852 ns, 14.0 ps apart where 10 ps are allowed.
-  Both count the port budget from the sign-off's reference register, a read
-  data flop behind a memory output gate. The hand-off session's own timing of
-  `cap_ready` against that pin, which its numbers reproduce, lies at least
-  23 ps below the sign-off's, so the two timers differ on this output, as
-  they did for setup on the 1.3 layout. The views are pessimistic on it. The
-  miss stands in `signoff/pending`; setup at ss matches within 1.0 ps.
+- Revision B's `--release` verdicts and checks come from commit c6cdf4e,
+  and only the hand-off constraints check and its case were run again at
+  commit 60d9b5a; the later commits change documents and records only.
+- The sign-off's timer and the flow's read an output's hold against the
+  budgets' reference register apart: the sign-off at the register's early
+  clock arrival, the flow and the hand-off constraints at its late arrival
+  less the shared clock path. On revision B, whose reference register sits
+  behind a memory output gate, they differ by up to 0.12 ns
+  (`res_data[5]`: +0.107 ns against +0.226 ns, run record h01). Every output
+  meets hold in both readings; the hand-off constraints carry the lower one.
+- The 1.0 and 1.1 columns give the sign-off's shift figure, the lower of
+  setup and recovery; the 1.4 columns and revision B give the setup item
+  alone. Recovery from `rst_n` in shift at ss reads +1.324 ns on the base,
+  +1.318 ns on the change and +1.927 ns on revision B (run s30).
+- `make signoff` runs at most two whole sign-offs at once, because three or
+  four at once ran the 47 GB machine out of memory (run record s30). Run s29
+  lost its routing check that way; its other 28 checks passed, and the
+  release run signed the same layout off whole.
 - Releases 1.0 to 1.4 clock the sixteen SRAM clock pins and the 512 read data
   flops from the free clock: about 43 mW of the base's 88.5 mW of Liberty
   power in the workload, and the same at idle (run record p01). Only revision
@@ -330,11 +348,15 @@ and mutant checks, which take the longest. CI passed 77 of 77 steps in 23
 minutes at commit 7755780 (`.ci/run` on a clean clone in an empty
 environment) with nothing else running, the revision B bench and mutant
 check setting that time; at commit 0e1d1bc, while revision B's 80 MHz
-sign-off and project checks shared the machine, it took 31 minutes.
+sign-off and project checks shared the machine, it took 31 minutes. At
+commit 60d9b5a, the last that changes code, it passed 77 of 77 in 31 minutes
+beside the release run s30.
 
 `make signoff` rebuilds every level from a clean checkout. It first makes
 the source copies and IHP references that two chains read, and then runs
-three chains of levels side by side, each flow at its pinned thread count:
+three chains of levels side by side, each flow at its pinned thread count,
+with at most two whole sign-offs at once (`SIGNOFF_SLOTS`, default 2; a
+chain waits for a free slot):
 
 - 1.0 and 1.1: every stage of 1.0 to GDS, timing ECO included, the hand-off
   views, the whole sign-off and the project's checks (final-netlist proof,
