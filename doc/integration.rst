@@ -661,7 +661,7 @@ Power of revision B
      - Source
    * - Workload, sign-off figure with 3 mW for each macro
      - 112.5 mW (run s24)
-     - 74.46 mW (run s27)
+     - 74.46 mW (runs s27 and s30)
      - the sign-off's ``power_mw``
    * - Workload, Liberty power
      - 88.52 mW
@@ -677,16 +677,18 @@ The sign-off adds 3 mW for each macro in its power figure and in its drop
 analysis, so an idle figure read through it never falls below 24 mW. Budget
 your supply for revision B from the Liberty figures and add the allowance
 only where your own analysis asks for it. Its static drop is 0.24 % (4.2 mV)
-with the allowance included (run s27).
+with the allowance included (runs s27 and s30).
 
-Revision B was signed off in run s27 with setup +0.077 ns at ss and hold
-+0.085 ns at ff, both on capture inputs, and shift setup +1.927 ns. Its mean
+Revision B was signed off under ``--release`` in the release run s30 with
+setup +0.077 ns at ss and hold +0.085 ns at ff, both on capture inputs, and
+in shift setup +2.151 ns and recovery from ``rst_n`` +1.927 ns. Its mean
 clock latency at ss is 3.518 ns, with a clock skew of 0.449 ns and a port
 skew of 0.225 ns, against 3.764, 0.383 and 0.197 ns on the base. Its 8 scan
 chains hold 827 or 828 flops each, the 64 spare flops and the 16 request
 flops of the memory wrappers included, so a full shift takes 828 ``clk``
 cycles. The same layout signed off at 80 MHz against the 1.0 limits is the
-level ``mitosis_cre_lp`` (run s28), for a top that runs it at 80 MHz.
+level ``mitosis_cre_lp`` (runs s28 and s30), for a top that runs it at
+80 MHz.
 
 Output hold against the reference register
 ------------------------------------------
