@@ -297,7 +297,9 @@ Clocks and resets
 =================
 
 ``clk`` runs at 80 MHz at most (100 MHz in the grade) and ``ring_clk`` at
-20 MHz at most, with no phase relation in functional mode. The mean clock
+20 MHz at most, with no phase relation in functional mode. Either clock may run
+slower than rated, provided a ring_clk period lasts at least four clk periods.
+The mean clock
 latency inside the 1.0 block at ss is 3.55 ns for ``clk`` and 1.95 ns for
 ``ring_clk``, with 0.21 ns of skew (run s09). Balance the block's clock pins as
 sinks with that latency.

@@ -163,7 +163,9 @@ Ports
      - West
      - Scan chain outputs, 0 in functional operation
 
-In functional operation scan_en and scan_mode must be held at 0.
+In functional operation scan_en and scan_mode must be held at 0. Either
+clock may run slower than rated, provided a ring_clk period lasts at least
+four clk periods.
 
 
 Normal operation
@@ -211,7 +213,10 @@ Capture port
 The sender may raise and drop cap_valid at any time, so gaps between samples are
 allowed. cap_ready may fall while cap_valid is 1, and no transfer happens then.
 cap_ready is 0 while the core is in reset and while the engine is stopped. While
-the engine runs it is 1 unless both capture buffers are busy.
+the engine runs it is 1 unless both capture buffers are busy. With the core idle
+and a legal configuration, cap_ready rises at the fifth rising clk edge after
+the ring_clk edge that takes the write of ENABLE = 1, or the sixth when a
+synchronizer takes its third edge.
 
 The 100 MHz grade registers the capture inputs differently inside the block
 from release 1.3 on, and its capture port behaves exactly as described here:
@@ -224,7 +229,9 @@ A burst is BURST_LEN consecutive accepted samples. The chain index of its first
 sample names the burst. A sample with another index sets CHAIN_ERROR and is
 still used as part of the burst. Each complete burst increments BURST_COUNT
 and gives one set of 16 result words. Chains may come in any order, and a chain
-may come twice in a row.
+may come twice in a row. A sample is checked and counted when the ingress takes
+it in, which can be long after its transfer while it waits in the skid buffer
+behind two busy capture buffers.
 
 At each start the ingress either takes the first sample as sample 0 or
 searches for a burst boundary:
@@ -246,8 +253,9 @@ searches for a burst boundary:
 DISCARD_COUNT gives the number of discarded samples since the last start, or
 since the last CLEAR at the level of release 1.4. A stream of one chain is not
 framed by the search, so it needs ALIGNED = 1 and a start that software makes
-itself (ENABLE written from 0 to 1). ENABLE counts as seen at 0 once it has
-been 0 for 4 clk cycles after the core reset ends.
+itself (ENABLE written from 0 to 1). ENABLE counts as seen at 0 if the core
+samples it at 0 at a rising clk edge after it leaves reset, which it does
+whenever ENABLE is still 0 at the fourth rising clk edge after rst_n rises.
 
 When ENABLE is cleared, the ingress stops accepting samples within a few clk
 cycles, and the burst that it was filling is dropped without a result. Complete
@@ -325,7 +333,10 @@ it. A frame for a core-side address is handled as follows:
      - The frame leaves unserved
 
 The master must send a frame that comes back valid and unserved again. A write
-is performed once for each request, when the request reaches the core.
+is performed once for each request, when the request reaches the core. At the
+rated clocks, the response of a core-side access is held at most 6 ring_clk
+cycles after the pass that starts the request, and the frame is served at its
+next pass.
 
 Registers
 ---------
@@ -392,7 +403,7 @@ specified. Addresses are word addresses in addr[11:0].
        FIRST_ERROR. Reads 0.
    * - IDLE
      - The core is idle, synchronized to ring_clk. Valid while CORE_RESET
-       is 0.
+       is 0. While the framing search discards samples, IDLE may read 0 or 1.
    * - CORE_RESET
      - The core is in reset, synchronized to ring_clk
    * - REQ_BUSY
@@ -673,14 +684,20 @@ the domain's clock after the pin changes.
 
 A core-side request that is in flight when either reset starts is dropped. The
 access may or may not have been performed, and its frame is answered later as a
-new access. The master must also send again each frame that a ring reset lost,
+new access. An answer that the core gave before its reset started can still be
+served until the ring node sees the core in reset, with the values from before
+the reset. The master must also send again each frame that a ring reset lost,
 because the block gives no answer for it.
 
-Once the ring leaves reset, frames are handled normally from the next
-ring_clk edge. After the core leaves reset, core-side frames are still answered
-with error = 1 until STATUS.CORE_RESET reads 0, which takes up to 1 clk and 3
-ring_clk cycles. cap_ready rises only when the engine has started, a few clk
-cycles after the reset if ENABLE is set.
+Once the ring leaves reset, a frame for the block at the next ring_clk edge
+leaves unchanged and unserved. Ring-side frames are served from the edge after
+it, where STATUS still reads IDLE = 0 and CORE_RESET = 0, and core-side frames
+from the edge after that. After the core leaves reset, core-side frames are
+still answered with error = 1 until STATUS.CORE_RESET reads 0, which takes up
+to 1 clk and 3 ring_clk cycles. cap_ready rises only when the engine has
+started. With ENABLE set, it rises at the fifth rising clk edge after the edge
+at which the core leaves reset, which is the seventh or eighth after rst_n
+rises.
 
 Neither reset causes a CLEAR or ERR_CLEAR. A CLEAR or ERR_CLEAR written while
 the core is in reset, or in the last ring_clk cycle before a ring reset, may be

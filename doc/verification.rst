@@ -288,7 +288,7 @@ gives the release that added the run.
        new value. After it is written back, it still holds that value 30
        cycles later, so no stale write arrives. Another twiddle word and a
        peak entry read correctly. The frame sent in the first cycle after
-       each reset is dropped and sent again.
+       each reset passes unserved and is sent again.
      - DR5
      - 1.0
    * - ``both_resets``
@@ -694,10 +694,12 @@ Some rules cannot be reached or placed from the ports:
   each offset keeps its place against the crossing while the phase walks.
   Only a phase in which the two edges fall within 24 ps of each other moves
   it.
-* ENABLE counts as seen at 0 only after 4 ``clk`` cycles out of a core
-  reset. A ring write cannot be timed that closely, so ENABLE is either
-  held across a core reset or written well after it, and the model clears
-  its ``search_forced`` at the release when ENABLE is 0.
+* ENABLE counts as seen at 0 if the core samples it at 0 at a rising
+  ``clk`` edge after it leaves reset, which it does whenever ENABLE is still 0
+  at the fourth rising ``clk`` edge after ``rst_n`` rises. A ring write cannot
+  be timed that closely, so ENABLE is either held across a core reset or
+  written well after it, and the model clears its ``search_forced`` at the
+  release when ENABLE is 0.
 
 Surviving mutants
 =================
