@@ -1,13 +1,15 @@
 # Release 1.5: revision B of the 100 MHz grade, with a clock gate on every SRAM port
 
-# The grade's patches, the CLEAR change and the gating patch apply to a copy of the sources whose build folder is
-# a link to $(LP). Each rule of the copy then runs at the grade's level, with its constraints, settings, pins and
-# macro positions, from synthesis to GDS. No other copy names the gating patch.
+# The grade's patches, the CLEAR change, the gating patch and the mend of the stop and the held ring response, with
+# its bench patch, apply to a copy of the sources whose build folder is a link to $(LP). Each rule of the copy then
+# runs at the grade's level, with its constraints, settings, pins and macro positions, from synthesis to GDS. No
+# other copy names the last three patches.
 LP := $(BUILD)/lp
 LP_LEVEL := $(TOP)_100_lp
 LP_80_LEVEL := $(TOP)_lp
 LP_SOURCES := $(LP)/src
-LP_PATCHES := $(MECO_PATCHES) lp/memory_clock_gating_rtl.patch
+LP_PATCHES := $(MECO_PATCHES) lp/memory_clock_gating_rtl.patch lp/stop_and_held_response_rtl.patch \
+	lp/stop_and_held_response_tb.patch
 INPUTS_lp_sources = Makefile $(LP_PATCHES) \
 	$(filter-out signoff/$(TOP)_power.toml,$(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort))
 COMMAND_lp_sources = cp -r Makefile $(ECO_COPIED) $(LP_SOURCES)/
