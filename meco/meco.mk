@@ -54,7 +54,8 @@ COMMAND_meco_layout = $(MECO_LAYOUT_ENV) $(LAYPNR) -log $(MECO)/final/clear_coun
 .PHONY: meco-layout meco-handoff meco-checks meco-signoff meco-capture-paths
 meco-layout: $(MECO)/final/$(TOP).gds
 
-$(MECO)/final/$(TOP).odb: $(STAMPS)/meco_layout.sha256
+# The stage reads the SRAM views that the top level's floorplan rule writes
+$(MECO)/final/$(TOP).odb: $(STAMPS)/meco_layout.sha256 | $(SRAM_LEFS)
 	$(call run_layout_stage,meco_layout)
 
 # The base's placed and routed stages stand for those of the level, which the change leaves as they are
