@@ -1,4 +1,4 @@
-# Mutants of the memory clock gating
+# Mutants of the memory clock gating and of the mend of the stop and the held ring response
 
 # Each named run must first pass on the unchanged revision B sources. A mutant counts as caught only when its run
 # ends in BENCH FAIL with the miss that its patch names. A survivor is kept in the set and fails the target. A gate
@@ -10,7 +10,7 @@
 .PHONY: lp-mutants
 CI_TARGETS += lp-mutants
 
-LP_MUTANTS := $(sort $(wildcard tests/cases/memory_gating_mutant_*.patch))
+LP_MUTANTS := $(sort $(wildcard tests/cases/memory_gating_mutant_*.patch tests/cases/stop_mend_mutant_*.patch))
 LP_MUTANT_WORK := $(LP)/mutants
 LP_PROOFS := lp-wrapper-proof-512 lp-wrapper-proof-256
 
