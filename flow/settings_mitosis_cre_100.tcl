@@ -19,12 +19,13 @@ set pin_registers {cap_ready u_ingress.cap_ready_reg*}
 # reference (run g17). Hung on the leaf's input net alone it broke the clock-pin slew limit (run g16).
 set early_clock_registers {u_ingress.cap_ready_reg*}
 
-# Build the tree from clusters of 24 sinks where the macro clocks pass through gates
-# On revision B's placement the tree's mean latency at ss moved between 3.4 and 4.2 ns with the cluster size:
-# 3.98 ns with the tree builder's own, 3.87 with 16 sinks, 3.84 with 20, 3.42 with 24, 3.72 with 28 and 4.21
-# with 32. The tree builder moves the correlator's gate, whose branch sets the latency, and left it in the
-# core's middle only at 16 and 24. The base has no such gates and keeps its own tree.
-set gated_macro_tree_options {-sink_clustering_size 24}
+# Build the tree from clusters of 28 sinks where the macro clocks pass through gates
+# The tree builder moves the correlator's gate, whose branch sets the latency, so the cluster size must be checked
+# again whenever revision B's placement moves. On the placement of the mended RTL the registers' mean arrival at
+# ss was 3.74 ns with the tree builder's own clustering, 3.71 with 16 sinks, 3.87 with 20, 3.93 with 24,
+# 3.65 with 28 and 4.80 with 32. With 24 the gate sat 0.5 mm west of the core's middle and the capture inputs
+# missed setup at sign-off by 0.075 ns. The base has no such gates and keeps its own tree.
+set gated_macro_tree_options {-sink_clustering_size 28}
 
 # Take the pins of release 1.1 exactly, so that a top can swap the grade in
 set pin_list flow/pins_mitosis_cre_100.txt

@@ -30,8 +30,11 @@ $(LP_SOURCES)/patched: $(STAMPS)/lp_sources.sha256
 	touch $@
 
 # The layout reads the grade's settings through revision B's own file, which adds the output hold step
+# Both files are named as stage inputs, so that a change of the grade's settings redoes revision B's stages too.
 LP_MAKE = $(MAKE) --no-print-directory -C $(LP_SOURCES) LEVEL=$(G100_LEVEL) CLOCK_GATING_FLAGS=--memory-gates \
-	LEVEL_SETTINGS=flow/settings_$(LP_LEVEL).tcl
+	LEVEL_SETTINGS=flow/settings_$(LP_LEVEL).tcl \
+	LAYOUT_SETTINGS="flow/settings.tcl flow/settings_$(G100_LEVEL).tcl flow/settings_$(LP_LEVEL).tcl"
+
 
 # Synthesis for both kits, with proofs and early checks
 lp-synth: lp-sources
