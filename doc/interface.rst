@@ -3,18 +3,22 @@ Mitosis-CRE interface
 ======================
 
 This document gives everything that you can observe at the ports and registers
-of ``mitosis_cre`` in release 1.4. It is complete enough to verify the block
-from. Release 1.1 adds the FIRST_ERROR register to release 1.0 and changes
-nothing else. The 100 MHz grade of releases 1.2 to 1.4 has the ports and
-registers of release 1.1. Release 1.4 adds a change of the grade, the level
-``mitosis_cre_100_meco``, in which a CLEAR also clears DISCARD_COUNT and
-BURST_COUNT (section Counters). Release 1.5 adds revision B of the grade,
-the level ``mitosis_cre_100_lp``, whose ports, registers and answers are those
-of the release 1.4 change in every cycle. The register tables name the release
-of each register and of that rule, and where this document says "the release
-1.4 change", revision B behaves the same. The arithmetic behind the results, the clock
-crossings and the reset lengths are derived in the *Mitosis-CRE
-specification*.
+of ``mitosis_cre`` in releases 1.0 to 1.6. It is complete enough to verify the
+block from. Release 1.1 adds the FIRST_ERROR register to release 1.0 and
+changes nothing else. The 100 MHz grade of releases 1.2 to 1.4 has the ports
+and registers of release 1.1. Release 1.4 adds a change of the grade, the
+level ``mitosis_cre_100_meco``, in which a CLEAR also clears DISCARD_COUNT and
+BURST_COUNT (section Counters). Release 1.5 adds revision B of the grade, the
+level ``mitosis_cre_100_lp``, whose ports, registers and answers are those of
+the release 1.4 change. Release 1.6 rebuilds revision B with two rules mended,
+for the samples that the capture port transfers as the engine stops (section
+Framing) and for the response that the ring node holds for a core-side frame
+(section Frames). The levels of releases 1.0 to 1.4 are not rebuilt and keep
+the old rules, as revision B did in release 1.5, and this document gives both.
+The register tables name the release of each register and of the CLEAR rule,
+and where this document says "the release 1.4 change", revision B behaves the
+same. The arithmetic behind the results, the clock crossings and the reset
+lengths are derived in the *Mitosis-CRE specification*.
 
 A transfer on a valid/ready port happens at a rising clock edge where valid and
 ready are both 1. Each output port is driven from a flop and changes only at a
@@ -257,9 +261,22 @@ itself (ENABLE written from 0 to 1). ENABLE counts as seen at 0 if the core
 samples it at 0 at a rising clk edge after it leaves reset, which it does
 whenever ENABLE is still 0 at the fourth rising clk edge after rst_n rises.
 
-When ENABLE is cleared, the ingress stops accepting samples within a few clk
-cycles, and the burst that it was filling is dropped without a result. Complete
-bursts still give their results.
+When ENABLE is cleared, the capture port can still transfer a sample at each
+rising clk edge up to the fourth after the ring_clk edge that takes the CTRL
+write, or the fifth when a synchronizer takes its third edge. cap_ready is 0
+from that edge on. In revision B of release 1.6, every sample transferred up
+to then, including those that wait in the skid buffer, is framed, checked,
+counted and stored as usual. A burst that such a sample completes is
+counted and gives its result words. The burst that is still unfinished after
+the last of them is dropped without a result. Complete bursts still give
+their results.
+
+At the levels of releases 1.0 to 1.5, the samples transferred at the last two
+of those edges and the samples that wait in the skid buffer are lost without
+being framed, checked or counted. A burst that one of them would complete
+gives no words and is not counted, a mismatch among them does not set
+CHAIN_ERROR, and a sample that the search would discard is not counted in
+DISCARD_COUNT.
 
 
 Result port
@@ -321,16 +338,30 @@ it. A frame for a core-side address is handled as follows:
    * - State of the ring node
      - Outcome
    * - The ring node sees the core in reset
-     - The frame is served with error = 1, and no request is started
+     - The frame is served with error = 1, no request is started and a held
+       response is dropped
    * - Otherwise, a finished response is held for the same addr, the same write flag and,
        for a write, the same data
      - The frame is served with the held data and error, and the response is
        dropped
-   * - Otherwise, no request is outstanding
-     - A request starts with this frame's address, write flag and data. A
-       response held for another frame is dropped. The frame leaves unserved.
-   * - Otherwise, a request is in flight
+   * - Otherwise, a response is held for another frame, or a request is
+       outstanding
      - The frame leaves unserved
+   * - Otherwise
+     - A request starts with this frame's address, write flag and data. The
+       frame leaves unserved.
+
+A request is outstanding, and STATUS.REQ_BUSY reads 1, from the ring_clk edge
+at which it starts until the core's acknowledge has returned to 0, a few
+ring_clk cycles after its response is held. A held response is dropped only
+when its own frame takes it, or at a reset.
+
+At the levels of releases 1.0 to 1.5, a core-side frame that arrives while no
+request is outstanding starts a request even while a response is held for
+another frame, and that response is dropped. Two core-side frames that pass
+the node in turn can then drop each other's response on every pass, so that
+neither is ever served. At those levels keep one core-side frame in flight at
+a time.
 
 The master must send a frame that comes back valid and unserved again. A write
 is performed once for each request, when the request reaches the core. At the
@@ -407,7 +438,7 @@ specified. Addresses are word addresses in addr[11:0].
    * - CORE_RESET
      - The core is in reset, synchronized to ring_clk
    * - REQ_BUSY
-     - A core request is outstanding
+     - A core request is outstanding (section Frames)
    * - REF_SEL
      - Reference sequence used by the correlator, 0 to 3
    * - CORR_SHIFT
@@ -583,12 +614,13 @@ Where requests meet
      - Outcome
    * - Two core-side frames on the ring at once
      - One is served first and the order is free. The other leaves unserved
-       until the node is free. If the second frame reaches the node after the
-       first frame's request has finished but before the first frame is sent
-       again, the held response is dropped, and the first frame's access is
-       repeated when it is sent again. A repeated write stores the same data
-       again, and a repeated read returns the current value. To avoid repeats,
-       keep one core-side frame in flight at a time.
+       while the first one's request is outstanding or its response is held,
+       and then starts its own request at a later pass. Each access is
+       performed once. At the levels of releases 1.0 to 1.5, the second
+       frame drops a response held for the first and starts its own request,
+       so the first frame's access is repeated when it is sent again, and two
+       frames that pass in turn can keep each other from ever being served
+       (section Frames).
    * - Ring-side and core-side frames together
      - Independent. Ring-side frames are served in their pass while a core
        request is in flight.
@@ -644,10 +676,12 @@ Where requests meet
        returns the new value. A read of either register never shows
        CHAIN_ERROR and VALID apart.
    * - ENABLE cleared in the middle of a burst
-     - Samples accepted before the engine stops are checked, and a mismatch
-       among them is taken as usual, even when CHAIN_ERROR is set in the clk
-       cycle after the stop. The dropped rest of the burst is not checked.
-       FIRST_ERROR keeps its value across the stop and the next start.
+     - In revision B of release 1.6 every sample that the port transferred
+       is checked, and a mismatch among them is taken as usual, even when
+       CHAIN_ERROR is set after the stop. At the levels of releases 1.0 to
+       1.5 the samples lost at the stop are not checked (section Framing).
+       The dropped rest of the burst is not checked. FIRST_ERROR keeps its
+       value across the stop and the next start.
 
 
 Resets
@@ -667,7 +701,7 @@ the domain's clock after the pin changes.
      - Ring reset
    * - Capture port
      - cap_ready is 0. Samples in the block are lost.
-     - Engine disabled. The burst being filled is dropped.
+     - Engine disabled, as when ENABLE is cleared (section Framing)
    * - Result port
      - res_valid is 0. The word on offer and the queued words are lost.
      - Complete bursts still give their words.

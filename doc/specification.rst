@@ -348,9 +348,19 @@ Disable
 -------
 
 When the engine is running and the synchronized ENABLE falls to 0, ``running``
-is cleared. The ingress stops accepting samples in the next cycle and drops the
-unfinished burst, which is not correlated. Complete bursts drain through the
-pipeline, and the core then reports idle.
+is cleared. cap_ready is loaded from ``running`` and falls one cycle later, so
+the port can still transfer a sample at the edge that clears ``running`` and
+at the next one. Counted from the ring_clk edge that takes the CTRL write,
+that is the fourth rising clk edge, or the fifth when a synchronizer takes its
+third edge. In revision B the ingress frames, checks, counts and stores every
+sample that the port transferred, including those that wait in the skid
+buffer behind two busy capture buffers, and drops the unfinished burst only
+once it is stopped, holds no sample and cap_ready is 0. The dropped burst is
+not correlated. Complete bursts drain through the pipeline, and the core then
+reports idle. The ingress of the levels of releases 1.0 to 1.5 takes samples
+only while ``running`` is 1 and empties the skid buffer at the stop, so the
+samples transferred at the last two edges and those in the skid buffer are
+lost unchecked (section Revision B of the grade).
 
 Configuration writes
 --------------------
@@ -1910,7 +1920,9 @@ Revision B of the grade
 Revision B (release 1.5, level ``mitosis_cre_100_lp``) is an all-layer
 revision of the 100 MHz grade. It has the function of the 1.4 change, cycle
 for cycle at every port, with the CLEAR rule of release 1.4 written into its
-RTL, and it clocks each SRAM port only in the cycles that use it. Its clocks,
+RTL, and it clocks each SRAM port only in the cycles that use it. Release 1.6
+rebuilds it with the stop and the ring node's held response mended (section
+Mends of release 1.6), where its function departs from the 1.4 change. Its clocks,
 modes, ports, pins, pin order, outline, macro positions, port budgets and
 spare cells are those of the base. A top can swap it for the base or the
 change.
@@ -2044,6 +2056,34 @@ parts that remain are the correlator (26.8 mW) and the SRAM allowance
 (24 mW), which no gate removes.
 
 
+Mends of release 1.6
+--------------------
+
+Two faults of the shared ingress and ring node are mended in revision B by a
+patch that applies after the gating patch. The levels of releases 1.0 to 1.4
+are not rebuilt and keep both.
+
+- The ingress takes samples from the port register and the skid buffer
+  whether ``running`` is 1 or not, and keeps the skid buffer and the burst
+  state across the stop. Samples that the port transferred after ``running``
+  was cleared, or that waited in the skid buffer, are therefore framed,
+  checked, counted and stored. The released ingress took them only while
+  ``running`` was 1 and emptied the skid buffer at the stop, so a burst that
+  one of them completed never gave its words, and a mismatch or a discard
+  among them was never taken.
+- The ring node starts a core request only while no response is held, and
+  drops a held response only when its own frame takes it, or at a reset. The
+  released node started a request for any core-side frame while no request
+  was in flight and dropped the held response for it, so two frames that
+  passed the node in turn dropped each other's response on every pass and
+  were never served.
+
+Neither mend changes an answer, a count or a result word where no sample is
+transferred after the stop or waits in the skid buffer at the stop, and one
+core-side frame is in flight at a time. The result streams of revision B's
+final netlist equal those of the 1.4 change's in the project's stream
+comparison (run s31).
+
 Layout of revision B
 --------------------
 
@@ -2062,35 +2102,37 @@ every other level comes out as released.
   clkbuf_8 at the gate, on the tap that puts its macro pin at the registers'
   mean arrival, because the half-cycle read and the address setup depend on
   that arrival as before. Where memory gates exist the tree uses clusters of
-  24 sinks, which kept the correlator's gate in the core's middle and the
-  mean latency at 3.4 ns on revision B's placement (run record b01).
+  28 sinks, which keep the correlator's gate in the core's middle on the
+  placement of release 1.6 (run record b11). The size depends on the
+  placement, so it is checked again at the tree stage whenever the placement
+  moves.
 - In shift the memory gates are closed by case analysis, so their macro pins
   carry no clock. The placement stage's constraint check accepts, in a mode,
   macro clock pins that the mode holds at a constant, those macros' inputs,
   and endpoints that only their outputs reach, and still fails a register
   whose clock is stopped.
 
-Synthesis built 21 of the 29 capture data inputs' load muxes of revision B as
-a22o_1, which took 0.33 ns at ss against 0.19 ns for the inverter and
-o21ai_1 of the others, and left no window between setup at ss and hold at ff.
-The placement stage rebuilds each as an inverter of the input, an inverter of
-its select, a nand2 of the other pair and an o21ai_1, so every capture input
-has the same path. The final netlist is proved equal to the RTL.
+Synthesis builds most capture data inputs' load muxes of revision B as
+a22o_1 (28 of 29 in release 1.6), which takes 0.33 ns at ss against 0.19 ns
+for the inverter and o21ai_1 of the others, and leaves no window between setup
+at ss and hold at ff. The placement stage rebuilds each as an inverter of the
+input, an inverter of its select, a nand2 of the other pair and an o21ai_1, so
+every capture input has the same path. The final netlist is proved equal to
+the RTL.
 
-The port budgets count from the sign-off's reference register, which on
-revision B is a read data flop behind a memory output gate
-(``u_cap_mem1/rdata1_reg[23]``). Its clock runs a long path of its own, with
-0.13 ns between its early and late arrival at ff. The flow's timer checks an
-output's hold against that register's late arrival less the shared part of
-the clock path, and the sign-off's timer against its early arrival, so the two
-read ``cap_ready``'s hold 64 ps apart on revision B's layout (run record h01).
-On the flow's timing ``cap_ready`` read +0.042 ns, where the base reads
-+0.093 ns. The ECO stage therefore has an output hold step, set only in
-revision B's own settings file: every output whose ff hold reads under
-0.08 ns on the flow's timing gets one buf_1 ahead of its port buffer. It finds
-``cap_ready`` alone (the next output reads +0.165 ns), whose setup at ss goes
-from +0.47 to +0.28 ns on the flow's timing, and the flow's worst hold rises
-from +0.042 to +0.077 ns.
+The port budgets count from the sign-off's reference register, the register
+nearest the mean clock arrival. On the layout of release 1.5 it was a read
+data flop behind a memory output gate (``u_cap_mem1/rdata1_reg[23]``), whose
+clock runs a long path of its own, with 0.13 ns between its early and late
+arrival at ff. The flow's timer checks an output's hold against that
+register's late arrival less the shared part of the clock path, and the
+sign-off's timer against its early arrival, so the two read ``cap_ready``'s
+hold 64 ps apart on that layout, and the flow read +0.042 ns where the base
+reads +0.093 ns (run record h01). The ECO stage therefore has an output hold
+step, set only in revision B's own settings file: every output whose ff hold
+reads under 0.08 ns on the flow's timing gets one buf_1 ahead of its port
+buffer. On the layout of release 1.6 it finds ``cap_ready`` alone, at
++0.064 ns (run record b11).
 
 .. list-table:: Revision B against the base, at sign-off (estimates where power or SRAMs enter)
    :header-rows: 1
@@ -2098,42 +2140,42 @@ from +0.042 to +0.077 ns.
 
    * - Figure
      - Base (run s24)
-     - Revision B (run s30)
+     - Revision B (run s33)
    * - Setup slack, func at ss
      - +0.049 ns
-     - +0.077 ns
+     - +0.076 ns
    * - Hold slack at ff
      - +0.043 ns
-     - +0.085 ns
+     - +0.061 ns
    * - Setup slack, shift at ss
      - +2.277 ns
-     - +2.151 ns
+     - +2.372 ns
    * - Recovery slack, shift at ss (``rst_n``)
      - +1.324 ns
-     - +1.927 ns
+     - +2.431 ns
    * - Mean clock latency at ss
      - 3.764 ns
-     - 3.518 ns
+     - 3.761 ns
    * - Clock skew, port skew
      - 0.383 ns, 0.197 ns
-     - 0.449 ns, 0.225 ns
+     - 0.426 ns, 0.224 ns
    * - Cells, synthesized and placed
      - 41,657 and 49,559
-     - 41,613 and 50,006
+     - 41,679 and 50,040
    * - Utilization
      - 46.89 %
-     - 46.76 %
+     - 46.75 %
    * - Workload power with the allowance
      - 112.5 mW
-     - 74.46 mW
+     - 75.06 mW
    * - Static IR drop
      - 0.29 % (5.3 mV)
-     - 0.24 % (4.2 mV)
+     - 0.24 % (4.3 mV)
 
-The workload figure of 74.46 mW lies 1.3 mW above the estimate of about
-73 mW above. The project's own report on the same layout reads 72.36 mW with
-the allowance, with the SRAM clock pins at 6.75 mW as estimated and the
-clock tree at 9.06 mW against the 6.84 mW estimated, because the 32 buffers
-that hang the gates on the tree and their 12.6 mm of wire stay on the free
-clock. At idle the report reads 3.53 mW of Liberty power, of which 3.12 mW is
+The workload figure of 75.06 mW (run s33) lies about 2 mW above the estimate
+of about 73 mW above. The project's own report on the same layout reads
+72.97 mW with the allowance, with the SRAM clock pins at 6.75 mW as estimated
+and the clock tree at 9.50 mW against the 6.84 mW estimated, because the 32
+buffers that hang the gates on the tree and their wire stay on the free
+clock. At idle the report reads 3.74 mW of Liberty power, of which 3.32 mW is
 the tree, against the 1.4 mW estimated for the same reason.

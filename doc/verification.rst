@@ -1492,10 +1492,11 @@ passed, with both bad cases failing as they must:
 Revision B
 ==========
 
-Revision B keeps the function of the 1.4 change at every port, so it is
-judged by the released bench: the 1.0 bench with the 1.1 and 1.4 bench
-patches, which the level ``mitosis_cre_100_lp`` lists with the twelve runs of
-the change. Its result streams are compared with those of the change's final
+Revision B keeps the function of the 1.4 change at every port but for the
+two rules that release 1.6 mends (section Tests of the release 1.6 mends), so
+it is judged by the released bench, the 1.0 bench with the 1.1 and 1.4 bench
+patches, with revision B's own bench patch after them. The level
+``mitosis_cre_100_lp`` lists the twelve runs of the change. Its result streams are compared with those of the change's final
 netlist and with its own IHP reference. What is new sits inside the memory
 wrappers, where the bench cannot see a clock edge that passes when it should
 not, because such an edge changes only the power. Proofs of each wrapper shape
@@ -1504,9 +1505,8 @@ cover that part.
 Bench and probe bench
 ---------------------
 
-The released bench runs on revision B's RTL unchanged: 16 of 16 runs passed
-in the sign-off's bench check (``make lp-test``), with the first round at
-33,614 cycles. The released probe bench binds a probe into every sdlclkp_1 and
+The released bench with revision B's bench patch passed 16 of 16 runs in the
+sign-off's bench check of run s31, with the first round at 33,614 cycles. The released probe bench binds a probe into every sdlclkp_1 and
 takes each for a unit's gate, so it fails every run of revision B at cycle 0
 on the wrappers' read data gates, and it stays as released. Revision B has a
 probe bench of its own, ``tb/tb_mitosis_cre_probes_lp.sv``, which keeps every
@@ -1542,13 +1542,66 @@ Both held-open mutants that the released bench passes fail every run of it
 (``clk1 edge with csb1 1`` and ``read data gate 0 passed an edge with no
 request the cycle before``). It counts the table accesses in total, not for
 each memory, and never judges shift, because the bench holds scan_en at 0.
-The wrapper proofs cover shift. With it, ``make lp-test`` passed lock,
-design, bench, coverage and mutants: lines 99.39 %, branches 99.35 %,
-mutants 29 of 30 and control mutants 19 of 20. The two survivors are those
-that no port or probe can show (section Surviving mutants). With the released
-bench alone the mutant check read 29 of 30 and 16 of 20, as at the 1.4
-levels.
+The wrapper proofs cover shift. With it, the sign-off's checks in run s31
+passed bench, coverage and mutants: lines 99.39 %, branches 99.34 %, mutants
+29 of 30 and control mutants 19 of 20. The two survivors are those that no
+port or probe can show (section Surviving mutants). With the bench alone the
+mutant check read 29 of 30 and 16 of 20 in the release run s33, which counts
+the bench alone, as at the 1.4 levels.
 
+
+Tests of the release 1.6 mends
+------------------------------
+
+Revision B's bench patch (``lp/stop_and_held_response_tb.patch``) adds two
+tests, written from the rules of the *Mitosis-CRE interface*, sections
+Framing and Frames. The sign-off's bench check takes twelve runs at most, so
+``disable`` runs ``stop_samples`` after its own test and ``drain`` runs
+``core_frames`` after its own. Both also stay runs of their own for use by
+hand.
+
+* ``stop_samples`` logs every capture transfer at its clk edge and finds the
+  ring_clk edge R that takes the stop. It places a burst's last sample, and
+  in a second sweep a sample of another chain index (burst chain 0x12,
+  sample chain 0x17), on each edge from just before R to past the fall of
+  cap_ready, against a CTRL write of ENABLE = 0 and against a ring reset.
+  It then stops a one-chain stream in search mode (203 transfers, so
+  DISCARD_COUNT must read 203), and fills the pipeline, both capture
+  buffers and the skid buffer behind a held result port before it clears
+  ENABLE 2 to 100 clk cycles after cap_ready falls and releases the port.
+  After each trial the result words, BURST_COUNT, DISCARD_COUNT,
+  CORE_STATUS and FIRST_ERROR must agree with a model that takes every
+  transfer as an accepted sample, and cap_ready must be 1 up to the fourth
+  edge after R and 0 after the fifth.
+* ``core_frames`` circulates two core-side frames on a ring of their own,
+  each sent again whenever it comes back unserved, at fifteen spacings from
+  a round of 6 to 64 ring_clk cycles, with register, table and peak reads
+  and twiddle writes. Each frame must be served by its fourth pass with the
+  model's data, writes are read back, and REQ_BUSY must read 0 afterwards.
+
+On the RTL of revision B before the mends both fail, each in the simulator at
+``+period_ns=10`` with its own misses (``MISS BURST_COUNT 3, expected 4``,
+``MISS FIRST_ERROR reads 00000000 (clear), expected 80001712``, ``MISS
+DISCARD_COUNT 201, expected 203``, ``MISS ring of 24, B 12 behind A and 12
+ahead: A read of 100 not served in 40 passes (960 ring_clk cycles)``). On the
+mended RTL both pass, with seeds 1 to 8 for ``stop_samples``, and the twelve
+released runs pass unchanged. In ``core_frames`` the first frame is served at
+its second pass and the other at its third in every case. The released RTL
+also serves the close spacings (rounds of 6 to 10 ring_clk cycles, or frames
+3 cycles apart), because there the held response is taken before the other
+frame arrives.
+
+The tests leave these parts of the rules unexercised:
+
+* No run takes a synchronizer's third edge, so the stop always took effect
+  at the fourth clk edge after R and a ring reset at its second ring_clk
+  edge. The checks allow the later edges.
+* A master that stops sending a core-side frame that came back unserved
+  leaves its response held, and every other core-side frame then leaves
+  unserved until a reset. The interface forbids such a master, and no test
+  drives one.
+* The bound of four passes in ``core_frames`` is the bench's own margin over
+  the three passes seen. Rings shorter than 6 ring_clk cycles are not tried.
 
 Proofs of the gated wrappers
 ----------------------------
@@ -1720,7 +1773,7 @@ layout, each with its bad case, and these of its own:
        wrappers of the synthesized netlist, each named in the report
    * - ``lp-power-idle``
      - Liberty power of an idle simulation of the final netlist at most
-       5 mW (3.53 mW)
+       5 mW (3.735 mW on the layout of release 1.6)
      - The base, 47.99 mW (``power-base-cases``)
    * - ``lp-power-macros``
      - Each SRAM's Liberty power in the workload at most 1.10 times the
@@ -1746,4 +1799,6 @@ macro whose every clock pin the mode holds at a constant, and faults every
 other; its bad copy ``scan_in_free`` (the shift constraints at ss without
 ``scan_in[0]``'s delays) fails on ``constrained``, as it must. Run again at commit 60d9b5a in the
 release run's build, the check passed in both modes at ss and ff (run record
-s30).
+s30). On the layout of release 1.6 every check of ``make lp-checks``,
+``make lp-ihp-checks`` and ``make lp-cross-checks`` passed at commit 16126b7
+(run record s31).
