@@ -592,9 +592,11 @@ Release 1.5: revision B
 =======================
 
 Revision B, the level ``mitosis_cre_100_lp``, is an all-layer revision of
-the 100 MHz grade. It has the function of the 1.4 change in every cycle at
-every port and register, and clocks each SRAM port only in the cycles that
-use it. You use it in place of the 1.4 base or change. Its pins, pin order,
+the 100 MHz grade. It has the function of the 1.4 change at every port and
+register, and clocks each SRAM port only in the cycles that use it. Release
+1.6 rebuilds it with two rules mended, for the samples transferred as the
+engine stops and for the ring node's held response (*Mitosis-CRE
+interface*, sections Framing and Frames), which the 1.4 levels keep. You use it in place of the 1.4 base or change. Its pins, pin order,
 outline, port budgets, clocks and modes are those of the base, so your
 floorplan and constraints stay as they are.
 
@@ -630,6 +632,11 @@ Changes at your top for revision B
    * - Registers
      - 1.4 change: CLEAR also clears DISCARD_COUNT and BURST_COUNT
      - As the 1.4 change
+   * - Samples at a stop, two core-side frames at once
+     - Samples transferred after the stop or waiting in the skid buffer are
+       lost; two core-side frames can keep each other from being served, so
+       keep one in flight at a time
+     - Every transferred sample is processed; both frames are served
    * - Clocks and port budgets
      - 10 ns, 8.1 ns capture, 5.6 ns result
      - The same
@@ -663,33 +670,33 @@ Power of revision B
      - Source
    * - Workload, sign-off figure with 3 mW for each macro
      - 112.5 mW (run s24)
-     - 74.46 mW (runs s27 and s30)
+     - 75.06 mW (run s33)
      - the sign-off's ``power_mw``
    * - Workload, Liberty power
      - 88.52 mW
-     - 50.46 mW
+     - 51.06 mW
      - the sign-off, less its 24 mW allowance
    * - Idle (engine stopped, no samples, ring quiet), Liberty power
      - 47.99 mW
-     - 3.53 mW
+     - 3.74 mW
      - the project's power report on a simulation of the final netlist
        (``make power-idle``, ``make lp-power-idle``)
 
 The sign-off adds 3 mW for each macro in its power figure and in its drop
 analysis, so an idle figure read through it never falls below 24 mW. Budget
 your supply for revision B from the Liberty figures and add the allowance
-only where your own analysis asks for it. Its static drop is 0.24 % (4.2 mV)
-with the allowance included (runs s27 and s30).
+only where your own analysis asks for it. Its static drop is 0.24 % (4.3 mV)
+with the allowance included (run s33).
 
-Revision B was signed off under ``--release`` in the release run s30 with
-setup +0.077 ns at ss and hold +0.085 ns at ff, both on capture inputs, and
-in shift setup +2.151 ns and recovery from ``rst_n`` +1.927 ns. Its mean
-clock latency at ss is 3.518 ns, with a clock skew of 0.449 ns and a port
-skew of 0.225 ns, against 3.764, 0.383 and 0.197 ns on the base. Its 8 scan
+Revision B of release 1.6 was signed off under ``--release`` in run s33 with
+setup +0.076 ns at ss and hold +0.061 ns at ff, both on capture inputs, and
+in shift setup +2.372 ns and recovery from ``rst_n`` +2.431 ns. Its mean
+clock latency at ss is 3.761 ns, with a clock skew of 0.426 ns and a port
+skew of 0.224 ns, against 3.764, 0.383 and 0.197 ns on the base. Its 8 scan
 chains hold 827 or 828 flops each, the 64 spare flops and the 16 request
 flops of the memory wrappers included, so a full shift takes 828 ``clk``
 cycles. The same layout signed off at 80 MHz against the 1.0 limits is the
-level ``mitosis_cre_lp`` (runs s28 and s30), for a top that runs it at
+level ``mitosis_cre_lp`` (run s32, and under ``--release`` in run s34), for a top that runs it at
 80 MHz.
 
 Output hold against the reference register
@@ -698,14 +705,14 @@ Output hold against the reference register
 The hand-off constraints, like the layout flow's timer, count an output's
 hold against the budgets' reference register at its late clock arrival less
 the clock path that the output's register shares with it; the sign-off's
-timer counts the reference register's early arrival. On revision B the
-reference register is a read data flop behind a memory output gate
-(``u_cap_mem1/rdata1_reg[23]``), whose clock arrives with 0.13 ns between
-early and late at ff, so the two read an output's hold up to 0.12 ns apart:
-``res_data[5]`` +0.107 ns in the flow's timer against +0.226 ns in the
-sign-off's on the layout of run s27 (run record h01). Time the outputs with
-the hand-off constraints. Revision B's layout carries one buffer of the
-output hold step ahead of ``cap_ready``'s port buffer, which reads +0.138 ns
-of hold at ff in the hand-off constraints and +0.202 ns at sign-off (run
-s29), and +0.560 ns of setup at ss at sign-off.
+timer counts the reference register's early arrival. On revision B of
+release 1.5 the reference register was a read data flop behind a memory
+output gate, and the two read an output's hold up to 0.12 ns apart (run
+record h01). On the layout of release 1.6 the sign-off takes DFT flops as
+its reference registers (``u_dft.twiddle_even[6]`` at ss,
+``u_dft.twiddle_even[29]`` at ff), and the hand-off constraints read the
+sign-off's worst hold at ff within 0.1 ps. Time the outputs with the hand-off
+constraints. Revision B's layout carries one buffer of the output hold step
+ahead of ``cap_ready``'s port buffer, which reads +0.232 ns of hold at ff and
++0.472 ns of setup at ss at sign-off (run s33).
 

@@ -1,4 +1,148 @@
 =======================
+Mitosis-CRE release 1.6
+=======================
+
+Release 1.6 rebuilds revision B of the 100 MHz grade, the level
+``mitosis_cre_100_lp``, with two faults of the RTL mended. It replaces
+revision B of release 1.5. Both faults lie in sources that every level
+shares, and the levels of releases 1.0 to 1.4 (1.0, 1.1, the 1.4 base and the
+1.4 change) are not rebuilt, so **they keep both faults**. Their layouts,
+figures and sign-offs stand as released.
+
+- Samples that the capture port transfers as the engine stops are processed.
+  After a CTRL write of ENABLE = 0 the port still takes a sample at the third
+  and fourth rising clk edges after the ring_clk edge that takes the write
+  (the fourth and fifth when a synchronizer takes its third edge). The
+  released ingress dropped those samples and any that waited in the skid
+  buffer unchecked, so a burst that one of them completed gave no words and
+  was not counted, a mismatch among them set no CHAIN_ERROR, and a discard was
+  not counted. A ring reset did the same. Revision B now frames, checks,
+  counts and stores every transferred sample before it drops the unfinished
+  burst.
+- Two core-side frames on the ring are both served. The released ring node
+  started a request for any core-side frame while no request was in flight
+  and dropped a response held for another frame, so two frames that passed it
+  in turn could drop each other's response on every pass and never be served.
+  Revision B's node starts a request only while no response is held and drops
+  a held response only for its own frame or at a reset. At the released
+  levels keep one core-side frame in flight at a time.
+
+What changed
+============
+
+- One RTL patch after the gating patch (``lp/stop_and_held_response_rtl.patch``)
+  and revision B's own bench patch (``lp/stop_and_held_response_tb.patch``),
+  whose tests ``stop_samples`` (in the ``disable`` run) and ``core_frames``
+  (in the ``drain`` run) fail on the RTL of release 1.5 and pass on the
+  mended RTL (run record r08). Nine mutants of the mend are caught by ``make
+  lp-mutants``, which now runs 20 mutants.
+- The *Mitosis-CRE interface* gives the mended rules and the released ones:
+  the last edge at which a sample can be transferred after a stop, the
+  Core-side frames table, when a request counts as outstanding and REQ_BUSY
+  reads 1, and the two rows of Where requests meet.
+- The interface and integration notes also give the ring's reset exit, when
+  ENABLE counts as seen at 0 after a core reset, an answer across a core
+  reset, the clock ratio that the crossings need, IDLE during the framing
+  search, the response bound of a core-side access, when a sample is checked
+  and counted, and cap_ready's start delay. These hold at every level.
+- Revision B was placed and routed again from its new netlist. Its tree uses
+  clusters of 28 sinks where memory gates exist, found again at the tree
+  stage on the new placement, where 24 sinks left the capture inputs 0.075 ns
+  short of setup at sign-off (run record b11). Revision B's stages now take
+  the grade's settings file as an input.
+- ``make meco-handoff`` waits for the top level's SRAM views, so the change
+  builds after the base alone.
+
+Figures
+=======
+
+.. list-table:: Revision B of release 1.6 against that of release 1.5 (estimates where SRAM views enter)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.5 (run s30)
+     - Release 1.6, 100 MHz (run s33)
+     - Release 1.6, 80 MHz (run s32)
+   * - Setup slack, func at ss
+     - +0.077 ns
+     - +0.076 ns (``cap_data[23]``)
+     - +2.315 ns
+   * - Hold slack at ff
+     - +0.085 ns
+     - +0.061 ns (``cap_valid``)
+     - +0.061 ns
+   * - Setup slack, shift at ss
+     - +2.151 ns
+     - +2.372 ns
+     - +2.372 ns
+   * - Recovery slack, shift at ss (``rst_n``)
+     - +1.927 ns
+     - +2.431 ns
+     - +2.431 ns
+   * - Mean clock latency, clock skew, port skew
+     - 3.518, 0.449, 0.225 ns
+     - 3.761, 0.426, 0.224 ns
+     - the same layout
+   * - Cells synthesized, placed; utilization
+     - 41,613, 50,006; 46.76 %
+     - 41,679, 50,040; 46.75 %
+     - the same layout
+   * - Workload power with the allowance
+     - 74.46 mW (goal at most 85)
+     - 75.06 mW (goal at most 85)
+     - 64.64 mW
+   * - Static IR drop
+     - 0.24 %
+     - 0.24 %
+     - 0.20 %
+   * - IHP reference, setup slack at IHP slow
+     - +0.835 ns
+     - +0.518 ns
+     -
+
+Run s33 (``make lp-signoff SIGNOFF_FLAGS=--release`` at commit 16126b7 in
+the main build) ended SIGNOFF PASS under ``--release`` with 30 checks and the
+record check against the rows that run s31 wrote. Run s32 (``make
+lp-signoff-80 SIGNOFF_FLAGS=--record``) ended SIGNOFF PASS with 29 checks
+and wrote the rows of level ``mitosis_cre_lp``. Run s34 (``make lp-signoff-80 SIGNOFF_FLAGS=--release``) then ended
+SIGNOFF PASS under ``--release`` with 30 checks, the record check against
+those rows included. ``make lp-checks``
+passed every project check of the grade on the layout, each with its bad
+case, among them the final-netlist proof, the scan flush through 8 chains of
+827 or 828 flops, the hand-off constraints within 1.3 ps of the sign-off's
+worst slack, and the power checks (idle 3.735 mW, every SRAM within 1.00 of
+its requests). ``make lp-cross-checks`` found the abstract equal to the base's
+in outline and pins, and the result streams of the final netlist identical,
+cycle for cycle, to those of the 1.4 change's final netlist (1,536 and 512
+transfers in the workload run and the first random run). Revision B's own IHP reference has no sky130
+cell, meets 80 MHz at IHP slow with +0.518 ns and passes the sign-off's
+function and logic groups and its early check. CI passed 77 of 77 steps at
+commit 16126b7 in 49 minutes, beside two whole sign-offs.
+
+What stays open
+===============
+
+- **The levels of releases 1.0 to 1.4 keep both faults.** Rebuilding them
+  with the mend would change their netlists and layouts, and none was asked
+  for.
+- The tree's cluster size of 28 was found on one placement of revision B, as
+  24 was before.
+- The capture inputs keep about 0.14 ns between setup at ss and hold at ff,
+  and the layout places them 0.076 ns from setup and 0.061 ns from hold.
+- No test takes a synchronizer's third edge. The response bound of 6
+  ring_clk cycles and the stop's fifth edge are derived from the RTL.
+- A master that stops resending an unserved core-side frame blocks every
+  other core-side access of revision B until a reset. The interface forbids
+  such a master.
+- The earlier open items of revision B stand: its probe bench counts table
+  accesses in total and never judges shift, the wrapper proofs use
+  functional models, and the two timers read an output's hold against the
+  reference register apart.
+
+
+
+=======================
 Mitosis-CRE release 1.5
 =======================
 

@@ -9,8 +9,8 @@ clocks. Every slack through an SRAM rests on its typical-only view and is an
 estimate. ``signoff.csv`` holds the figures of the last recorded sign-off
 (run s08 for the 1.0 level, equal in runs s09 and s13, run s12 for the 1.1
 level, run s24 for the base of release 1.4, level ``mitosis_cre_100``, and
-run s25 for its change, level ``mitosis_cre_100_meco``, run s29 for revision B
-at 100 MHz, level ``mitosis_cre_100_lp``, and run s28 for revision B at
+run s25 for its change, level ``mitosis_cre_100_meco``, run s31 for revision B
+of release 1.6 at 100 MHz, level ``mitosis_cre_100_lp``, and run s32 for it at
 80 MHz, level ``mitosis_cre_lp``),
 against which the sign-off's record check
 compares later runs.
@@ -622,6 +622,69 @@ compares later runs.
      - 0
      - 0
      - 212 minutes
+   * - r08
+     - revision B / 9eac845 to 16126b7
+     - the mend of the stop and the held response: stop_samples and core_frames fail on 5cb565b and pass on the mend; 20 of 20 mutants caught
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - b11
+     - revision B / 9eac845
+     - the mended RTL laid out again with clusters of 24 sinks, GDS; sign-off's slack check failed 12 capture inputs (cap_valid -0.075)
+     - +0.005
+     - 0
+     - +0.082
+     - 70 edges
+     - 0 router
+     - n/a
+   * - b12
+     - revision B / 2757909
+     - clusters of 28 sinks, GDS; sign-off's slack check +0.076 / +0.061
+     - +0.044
+     - 0
+     - +0.045
+     - 70 edges
+     - 0 router
+     - 50,040 cells
+   * - s31
+     - revision B / e71c840
+     - the layout of b12, whole sign-off --record: 28 checks passed, gatesim failed on a bench read of an unwritten table word (fixed at 16126b7)
+     - +0.076
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 75.06 mW
+   * - s32
+     - revision B / 16126b7
+     - the layout of b12 at 80 MHz (level mitosis_cre_lp), whole sign-off --record, PASS (29 checks)
+     - +2.315
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 64.64 mW
+   * - s33
+     - revision B / 16126b7
+     - the layout of b12, whole sign-off --release, PASS (30 checks, record against s31)
+     - +0.076
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 75.06 mW
+   * - s34
+     - revision B / 16126b7
+     - the layout of b12 at 80 MHz, whole sign-off --release, PASS (30 checks, record against s32)
+     - +2.315
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 64.64 mW
 
 Each run has a record in this folder named after it (for example
 ``r01_trial_synthesis`` for run r01), and the stage reports of the
@@ -655,3 +718,8 @@ runs h01 to h03, and the layout with the output hold step, run b10, are in
 ``h01_output_hold``, that layout's sign-off, run s29, in
 ``s29_revision_b_output_hold``, and the release run s30 in
 ``s30_release_1_5``.
+
+Release 1.6 has three records. The mend of the RTL, its tests and mutants
+are in ``r08_stop_and_held_response``, the layout runs b11 and b12 of the
+mended revision B in ``b11_mended_layout`` (flow timing, with the sign-off's
+slack check), and its sign-off runs s31 to s34 in ``s31_release_1_6``.

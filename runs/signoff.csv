@@ -28,19 +28,19 @@ mitosis_cre_100,synth_cells,41657
 mitosis_cre_100,timed_endpoints,28230
 mitosis_cre_100,wire_length_um,2.49808e+06
 mitosis_cre_100_lp,bench_round_cycles,33614
-mitosis_cre_100_lp,cell_area_um2,491854
+mitosis_cre_100_lp,cell_area_um2,491788
 mitosis_cre_100_lp,core_area_um2,5.64346e+06
 mitosis_cre_100_lp,die_area_um2,5.76812e+06
 mitosis_cre_100_lp,excepted_endpoints,1722
 mitosis_cre_100_lp,exceptions,14
-mitosis_cre_100_lp,hold_slack_ns,0.085162
+mitosis_cre_100_lp,hold_slack_ns,0.061199
 mitosis_cre_100_lp,max_delays_ns,72.5
 mitosis_cre_100_lp,period_ns,10
-mitosis_cre_100_lp,power_mw,74.4583
-mitosis_cre_100_lp,setup_slack_ns,0.077036
-mitosis_cre_100_lp,synth_cells,41613
+mitosis_cre_100_lp,power_mw,75.0617
+mitosis_cre_100_lp,setup_slack_ns,0.075826
+mitosis_cre_100_lp,synth_cells,41679
 mitosis_cre_100_lp,timed_endpoints,27427
-mitosis_cre_100_lp,wire_length_um,2.51413e+06
+mitosis_cre_100_lp,wire_length_um,2.52212e+06
 mitosis_cre_100_meco,bench_round_cycles,33614
 mitosis_cre_100_meco,cell_area_um2,499426
 mitosis_cre_100_meco,core_area_um2,5.64346e+06
@@ -70,16 +70,16 @@ mitosis_cre_eco,synth_cells,38937
 mitosis_cre_eco,timed_endpoints,28098
 mitosis_cre_eco,wire_length_um,2.43647e+06
 mitosis_cre_lp,bench_round_cycles,33614
-mitosis_cre_lp,cell_area_um2,491850
+mitosis_cre_lp,cell_area_um2,491788
 mitosis_cre_lp,core_area_um2,5.64346e+06
 mitosis_cre_lp,die_area_um2,5.76812e+06
 mitosis_cre_lp,excepted_endpoints,1722
 mitosis_cre_lp,exceptions,14
-mitosis_cre_lp,hold_slack_ns,0.085196
+mitosis_cre_lp,hold_slack_ns,0.061199
 mitosis_cre_lp,max_delays_ns,72.5
 mitosis_cre_lp,period_ns,12.5
-mitosis_cre_lp,power_mw,64.1593
-mitosis_cre_lp,setup_slack_ns,1.92715
-mitosis_cre_lp,synth_cells,41613
+mitosis_cre_lp,power_mw,64.6393
+mitosis_cre_lp,setup_slack_ns,2.3151
+mitosis_cre_lp,synth_cells,41679
 mitosis_cre_lp,timed_endpoints,27427
-mitosis_cre_lp,wire_length_um,2.51412e+06
+mitosis_cre_lp,wire_length_um,2.52212e+06
