@@ -401,8 +401,12 @@ minutes at commit 7755780 (`.ci/run` on a clean clone in an empty
 environment) with nothing else running, the revision B bench and mutant
 check setting that time; at commit 0e1d1bc, while revision B's 80 MHz
 sign-off and project checks shared the machine, it took 31 minutes. At
-commit 60d9b5a, the last that changes code, it passed 77 of 77 in 31 minutes
-beside the release run s30.
+commit 60d9b5a it passed 77 of 77 in 31 minutes beside the release run s30.
+In release 1.6 the revision B chain also runs the nine mutants of the mend,
+and the sign-off's bench, coverage and mutant checks run revision B's bench
+patch. CI passed 77 of 77 steps at commit 16126b7, the last that changes
+code, in 49 minutes beside two whole sign-offs (`.ci/run` on a clean clone
+in an empty environment).
 
 `make signoff` rebuilds every level from a clean checkout. It first makes
 the source copies and IHP references that two chains read, and then runs
